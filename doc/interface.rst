@@ -4,7 +4,7 @@ Interface
 This document specifies what is seen at the ports and registers of
 Epidote-SCE (``sce_top``) and of its lane partition (``sce_lane``), fully
 enough to verify the design from it. ``W`` is the sizing parameter
-``WATCHPOINTS`` (4, accepted range 3 to 6) and ``N`` is a lane number, 0 to 7.
+``WATCHPOINTS`` (6, accepted range 3 to 6) and ``N`` is a lane number, 0 to 7.
 All clocks are asynchronous to each other. Every reset is active low,
 asserted asynchronously and released through a reset synchronizer, so a
 domain leaves reset on the second or third rising edge of its clock after the

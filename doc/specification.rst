@@ -41,7 +41,8 @@ Levels
        block, pass-through bus
 
 The sizing parameter is ``WATCHPOINTS`` (W), the number of watchpoints in a
-lane. It is 4, and any value from 3 to 6 is accepted. It changes the lane's
+lane. Any value from 3 to 6 is accepted, and it is set to 6, the value whose
+lane size comes nearest the 22,000-cell estimate (see the synthesis record). It changes the lane's
 size more than any other choice and has no effect on throughput. The lane's
 pins are laid out for W = 6, so a change of W does not move a pin.
 

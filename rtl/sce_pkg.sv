@@ -1,7 +1,7 @@
 package sce_pkg;
 
   // sizing
-  localparam int WATCHPOINTS = 4;
+  localparam int WATCHPOINTS = 6;
   localparam int LANES = 8;
   localparam int TAP_BITS = 1536;
   localparam int TAP_WORDS = 24;
