@@ -146,6 +146,7 @@ module cmp_bucket_table (
   // banks
   sram_1r1w_128x64 u_bucket_bank_0 (
     .clk          (clk),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .read_enable  (read_enable_q[0]),
     .read_address (read_address_q),
@@ -157,6 +158,7 @@ module cmp_bucket_table (
 
   sram_1r1w_128x64 u_bucket_bank_1 (
     .clk          (clk),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .read_enable  (read_enable_q[1]),
     .read_address (read_address_q),
@@ -168,6 +170,7 @@ module cmp_bucket_table (
 
   sram_1r1w_128x64 u_bucket_bank_2 (
     .clk          (clk),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .read_enable  (read_enable_q[2]),
     .read_address (read_address_q),
@@ -179,6 +182,7 @@ module cmp_bucket_table (
 
   sram_1r1w_128x64 u_bucket_bank_3 (
     .clk          (clk),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .read_enable  (read_enable_q[3]),
     .read_address (read_address_q),

@@ -110,6 +110,7 @@ module cmp_history (
   // copy c serves candidate c
   sram_1r1w_128x64 u_history_copy_0_bank_0 (
     .clk          (clk),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .read_enable  (read_enable_q[0][0]),
     .read_address (read_address_q[0]),
@@ -121,6 +122,7 @@ module cmp_history (
 
   sram_1r1w_128x64 u_history_copy_0_bank_1 (
     .clk          (clk),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .read_enable  (read_enable_q[0][1]),
     .read_address (read_address_q[0]),
@@ -132,6 +134,7 @@ module cmp_history (
 
   sram_1r1w_128x64 u_history_copy_0_bank_2 (
     .clk          (clk),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .read_enable  (read_enable_q[0][2]),
     .read_address (read_address_q[0]),
@@ -143,6 +146,7 @@ module cmp_history (
 
   sram_1r1w_128x64 u_history_copy_0_bank_3 (
     .clk          (clk),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .read_enable  (read_enable_q[0][3]),
     .read_address (read_address_q[0]),
@@ -154,6 +158,7 @@ module cmp_history (
 
   sram_1r1w_128x64 u_history_copy_1_bank_0 (
     .clk          (clk),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .read_enable  (read_enable_q[1][0]),
     .read_address (read_address_q[1]),
@@ -165,6 +170,7 @@ module cmp_history (
 
   sram_1r1w_128x64 u_history_copy_1_bank_1 (
     .clk          (clk),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .read_enable  (read_enable_q[1][1]),
     .read_address (read_address_q[1]),
@@ -176,6 +182,7 @@ module cmp_history (
 
   sram_1r1w_128x64 u_history_copy_1_bank_2 (
     .clk          (clk),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .read_enable  (read_enable_q[1][2]),
     .read_address (read_address_q[1]),
@@ -187,6 +194,7 @@ module cmp_history (
 
   sram_1r1w_128x64 u_history_copy_1_bank_3 (
     .clk          (clk),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .read_enable  (read_enable_q[1][3]),
     .read_address (read_address_q[1]),
@@ -198,6 +206,7 @@ module cmp_history (
 
   sram_1r1w_128x64 u_history_copy_2_bank_0 (
     .clk          (clk),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .read_enable  (read_enable_q[2][0]),
     .read_address (read_address_q[2]),
@@ -209,6 +218,7 @@ module cmp_history (
 
   sram_1r1w_128x64 u_history_copy_2_bank_1 (
     .clk          (clk),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .read_enable  (read_enable_q[2][1]),
     .read_address (read_address_q[2]),
@@ -220,6 +230,7 @@ module cmp_history (
 
   sram_1r1w_128x64 u_history_copy_2_bank_2 (
     .clk          (clk),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .read_enable  (read_enable_q[2][2]),
     .read_address (read_address_q[2]),
@@ -231,6 +242,7 @@ module cmp_history (
 
   sram_1r1w_128x64 u_history_copy_2_bank_3 (
     .clk          (clk),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .read_enable  (read_enable_q[2][3]),
     .read_address (read_address_q[2]),
@@ -242,6 +254,7 @@ module cmp_history (
 
   sram_1r1w_128x64 u_history_copy_3_bank_0 (
     .clk          (clk),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .read_enable  (read_enable_q[3][0]),
     .read_address (read_address_q[3]),
@@ -253,6 +266,7 @@ module cmp_history (
 
   sram_1r1w_128x64 u_history_copy_3_bank_1 (
     .clk          (clk),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .read_enable  (read_enable_q[3][1]),
     .read_address (read_address_q[3]),
@@ -264,6 +278,7 @@ module cmp_history (
 
   sram_1r1w_128x64 u_history_copy_3_bank_2 (
     .clk          (clk),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .read_enable  (read_enable_q[3][2]),
     .read_address (read_address_q[3]),
@@ -275,6 +290,7 @@ module cmp_history (
 
   sram_1r1w_128x64 u_history_copy_3_bank_3 (
     .clk          (clk),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .read_enable  (read_enable_q[3][3]),
     .read_address (read_address_q[3]),

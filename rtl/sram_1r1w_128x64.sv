@@ -1,5 +1,6 @@
 module sram_1r1w_128x64 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_en,
   input  logic        read_enable,
   input  logic [6:0]  read_address,
@@ -39,10 +40,10 @@ module sram_1r1w_128x64 (
     .rdata_out(read_data)
   );
 
-  // Shift mode loads the enables with scan data, and unknown enables before
-  // reset take the else branch, so neither fails the check.
+  // checked only out of reset and shift, because the enables are not yet
+  // defined before the reset has acted and carry scan data in shift mode
   always_ff @(posedge clk) begin
-    if (read_enable && write_enable && !scan_en) begin
+    if (rst_n && read_enable && write_enable && !scan_en) begin
       read_write_collision : assert (read_address != write_address);
     end
   end
