@@ -1,0 +1,98 @@
+source [file dirname [info script]]/../platform.tcl
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../outline.tcl
+source [file dirname [info script]]/../../pins/cluster_order.tcl
+set_threads
+
+# pins moved onto the die edge are reported one by one
+suppress_message PPL 70
+
+read_cells slow
+read_verilog $::env(NETLIST)
+link_design sce_lane
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+
+# outline
+# The long edge needs room for the cluster pins, 1,545 of them with six
+# watchpoints, at 2 of 5 tracks on M3 and M5 (19.44 pins per um), plus
+# 0.5 um kept free at each corner.
+set pin_margin 0.5
+set core_margin 0.54
+set pin_count [llength [cluster_pin_names $cluster_max_watchpoints]]
+set pins_per_um 0.0
+dict for {layer pitch} $cluster_slot_pitch {
+  set pins_per_um [expr {$pins_per_um + $cluster_slot_share / $pitch}]
+}
+set pin_width [expr {$pin_count / $pins_per_um + 2 * $pin_margin}]
+
+# The core is sized for the cells as they will be placed, with every flop at
+# the size of the scan flop that replaces it and 1% for taps.
+set cell_area 0.0
+set db [ord::get_db]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set core_area [expr {1.01 * $cell_area / $lane_utilization}]
+
+# The height is the least that gives the core that area while the top keeps
+# its aspect ratio, (4 lanes + compressor) = aspect x (2 lanes + spine). The
+# width then follows from the area, and never falls below the pin width.
+for {set steps 2} {1} {incr steps} {
+  set lane_height [expr {$steps * $height_step}]
+  set aspect_width [expr {($top_aspect * (2 * $lane_height + $spine_height) - $compressor_width) / 4}]
+  if {($aspect_width - 2 * $core_margin) * ($lane_height - 2 * $core_margin) >= $core_area} {
+    break
+  }
+}
+set lane_width [expr {max($pin_width, $core_area / ($lane_height - 2 * $core_margin) + 2 * $core_margin)}]
+set lane_width [format %.3f [expr {ceil($lane_width / $width_step - 1e-6) * $width_step}]]
+set lane_height [format %.3f $lane_height]
+puts [format "outline: cells %.0f um2, lane %.3f x %.3f um" $cell_area $lane_width $lane_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $lane_width $lane_height] \
+  -core_area [list $core_margin $core_margin [expr {$lane_width - $core_margin}] [expr {$lane_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# cluster pins, north edge
+set names [cluster_pin_names $cluster_max_watchpoints]
+set names [lmap name $names {expr {[llength [get_ports -quiet $name]] ? $name : [continue]}}]
+set cluster_ports [get_ports -quiet {tap[*] lane_clk lane_rst_n strobe wp_hit[*]}]
+if {[llength $names] != [llength $cluster_ports]} {
+  error "cluster pins: [llength $cluster_ports] ports, [llength $names] in the order file"
+}
+set slots [cluster_pick_slots [cluster_slots $pin_margin [expr {$lane_width - $pin_margin}]] [llength $names]]
+foreach name $names slot $slots {
+  lassign $slot x layer
+  place_pin -pin_name $name -layer $layer -location [list $x $lane_height] -force_to_die_boundary
+}
+
+# spine pins, south edge
+place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 2 \
+  -exclude top:* -exclude left:* -exclude right:*
+
+# keep-out under the cluster pins
+# The placer keeps the four rows under the north edge free, so that about 19
+# pins per um can reach their first cells. The band is soft because the taps
+# under it are fixed and the legalizer may still use it.
+set pin_band 1.08
+create_blockage -soft -region [list 0 [expr {$lane_height - $pin_band}] $lane_width $lane_height]
+
+# taps
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R
+
+# power grid
+source [file dirname [info script]]/pdn.tcl
+pdngen
+
+write_db $::env(RESULTS_DIR)/1_floorplan.odb
+write_def $::env(RESULTS_DIR)/1_floorplan.def

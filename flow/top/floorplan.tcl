@@ -1,0 +1,192 @@
+source [file dirname [info script]]/../platform.tcl
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../outline.tcl
+source [file dirname [info script]]/../../pins/cluster_order.tcl
+set_threads
+
+# pins moved onto the die edge are reported one by one
+suppress_message PPL 70
+
+read_cells slow
+read_verilog $::env(NETLIST)
+link_design sce_top
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  global dbu
+  expr {round($value * $dbu)}
+}
+
+# outline
+set lane_master [$db findMaster sce_lane]
+set lane_width [expr {double([$lane_master getWidth]) / $dbu}]
+set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
+set die_width [expr {4 * $lane_width + $compressor_width}]
+set die_height [expr {2 * $lane_height + $spine_height}]
+# The lanes abut the die edge, so the core is the whole die.
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# lanes
+# Lane n is the instance whose lane_clk is fed by lane_clk_n. Lanes 0 to 3
+# form the north row and 4 to 7 the mirrored south row, west to east.
+set spine_bottom $lane_height
+set spine_top [expr {$lane_height + $spine_height}]
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sce_lane"} {
+    continue
+  }
+  set port_name [[[[$inst findITerm lane_clk] getNet] getBTerms] getName]
+  if {![regexp {^lane_clk_(\d+)$} $port_name -> n]} {
+    error "lanes: [$inst getName] has lane_clk from $port_name"
+  }
+  dict set lanes $n $inst
+  set x [expr {($n % 4) * $lane_width}]
+  if {$n < 4} {
+    place_macro -macro_name [$inst getName] -location [list $x $spine_top] -orientation R0 -exact
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x 0] -orientation MX -exact
+  }
+}
+if {[dict size $lanes] != 8} {
+  error "lanes: [dict size $lanes] found"
+}
+
+# compressor macros
+# West to east: bucket column (pins west, facing the spine), history
+# copies 0 and 1 facing one channel, copies 2 and 3 facing the next, then
+# the two capture buffers facing the last channel at the east edge. Pairs
+# abut back to back. Pins are on the west edge in R0 and on the east in MY.
+set regfile_columns {}
+set capture_buffers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  switch [[$inst getMaster] getName] {
+    fakeregfile_128x64 {
+      if {[regexp {bucket_bank_(\d+)} $name -> bank]} {
+        dict set regfile_columns bucket $bank $inst
+      } elseif {[regexp {history_copy_(\d+)_bank_(\d+)} $name -> copy bank]} {
+        dict set regfile_columns history_$copy $bank $inst
+      } else {
+        error "macros: $name is neither bucket nor history"
+      }
+    }
+    fakeram_256x128 {
+      lappend capture_buffers $name
+    }
+  }
+}
+set capture_buffers [lsort -dictionary $capture_buffers]
+if {[dict size $regfile_columns] != 5 || [llength $capture_buffers] != 2} {
+  error "macros: [dict size $regfile_columns] register-file columns, [llength $capture_buffers] capture buffers"
+}
+
+set regfile [$db findMaster fakeregfile_128x64]
+set buffer [$db findMaster fakeram_256x128]
+set regfile_width [expr {double([$regfile getWidth]) / $dbu}]
+set regfile_height [expr {double([$regfile getHeight]) / $dbu}]
+set buffer_width [expr {double([$buffer getWidth]) / $dbu}]
+set buffer_height [expr {double([$buffer getHeight]) / $dbu}]
+set compressor_x [expr {4 * $lane_width}]
+set channel [expr {($compressor_width - 5 * $regfile_width - 2 * $buffer_width) / 4}]
+set channel [expr {floor($channel / 0.054) * 0.054}]
+# Column bottoms sit on a 2.16 um step, which puts row edges and the M4
+# pins on their grids. Columns are centred on the die so that both ends of
+# every channel have 15 um of rows, above the 14 um that gets a tap.
+set column_bottom [expr {floor(($die_height - 4 * $regfile_height) / 2 / 2.16) * 2.16}]
+set buffer_bottom [expr {floor(($die_height - $buffer_height) / 2 / 2.16) * 2.16}]
+
+set x [expr {$compressor_x + $channel}]
+foreach {column orientation} {bucket R0 history_0 MY history_1 R0 history_2 MY history_3 R0} {
+  dict for {bank inst} [dict get $regfile_columns $column] {
+    place_macro -macro_name [$inst getName] -orientation $orientation -exact \
+      -location [list $x [expr {$column_bottom + $bank * $regfile_height}]]
+  }
+  set x [expr {$x + $regfile_width}]
+  if {$orientation eq "MY"} {
+    set x [expr {$x + $channel}]
+  }
+}
+place_macro -macro_name [lindex $capture_buffers 0] -orientation MY -exact \
+  -location [list $x $buffer_bottom]
+set x [expr {$die_width - $buffer_width}]
+place_macro -macro_name [lindex $capture_buffers 1] -orientation R0 -exact \
+  -location [list $x $buffer_bottom]
+
+# cluster ports
+# Each port is placed on the die edge right over the lane pin it feeds, on
+# the same layer and with the same shape.
+set watchpoints [llength [get_ports -quiet wp_hit_0*]]
+foreach {n inst} $lanes {
+  foreach pin [cluster_pin_names $watchpoints] {
+    set iterm [$inst findITerm $pin]
+    set box [$iterm getBBox]
+    set geometry [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {$n < 4 ? $die_height : 0}]
+    set size [list [expr {double([$box dx]) / $dbu}] [expr {double([$box dy]) / $dbu}]]
+    place_pin -pin_name [cluster_port_name $pin $n] -layer [[$geometry getTechLayer] getName] \
+      -location [list $x $y] -pin_size $size -force_to_die_boundary
+  }
+}
+
+# other ports
+# West, in the spine's 20 um of edge: APB, sweep clock, scan, xbar input.
+# East: AXI4-Stream and xbar output.
+set east_ports {}
+set west_ports {}
+foreach port [get_ports *] {
+  set name [get_name $port]
+  if {[regexp {^(axis_|xbar_out)} $name]} {
+    lappend east_ports $name
+  } elseif {![regexp {_[0-7](\[\d+\])?$} $name]} {
+    lappend west_ports $name
+  }
+}
+set_io_pin_constraint -pin_names $west_ports -region left:[expr {$spine_bottom + 1}]-[expr {$spine_top - 1}]
+set_io_pin_constraint -pin_names $east_ports -region right:*
+# The 386 west ports get 18.5 um of edge, so they may take every track.
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+
+# xbar pipeline
+# The first register stands about 110 um from the west edge and the second
+# at the west side of the compressor block, which splits the run across the
+# die into wires that a 1 GHz stage can cross.
+proc spine_region {name x_low x_high cells} {
+  global block spine_bottom spine_top
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [um $x_low] [um $spine_bottom] [um $x_high] [um $spine_top]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  puts "region $name: [llength $cells] registers"
+  foreach cell $cells {
+    $group addInst [$block findInst [get_full_name $cell]]
+  }
+}
+set first_stage [get_cells -of_objects [get_fanout -from [get_ports xbar_in*] -endpoints_only]]
+set second_stage [get_cells -of_objects [get_fanin -to [get_ports xbar_out*] -startpoints_only]]
+spine_region xbar_first 104 116 $first_stage
+spine_region xbar_second [expr {$compressor_x - 12}] $compressor_x $second_stage
+
+# taps
+# Rows stop 1.35 um short of a macro's top and bottom, one row more than
+# the power grid's 1.08 um halo, so that the last rail still meets a strap.
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 1.08 -halo_width_y 1.35
+
+# power grid
+source [file dirname [info script]]/pdn.tcl
+pdngen
+
+write_db $::env(RESULTS_DIR)/1_floorplan.odb
+write_def $::env(RESULTS_DIR)/1_floorplan.def

@@ -1,0 +1,38 @@
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# Rails and the M5/M6 mesh follow the lane's own grid. M7 crosses every
+# lane's M6 supply pins, and M8 and M9 carry the supply from the bumps.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# Default V6 and V8 arrays break the cut spacing rules, so their pitch is
+# set by hand.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# lanes
+# A lane blocks M1 to M6, so only M7 lands on its M6 supply pins.
+define_pdn_grid -name lanes -macro -cells sce_lane -voltage_domains CORE -grid_over_pg_pins
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# SRAMs
+# The macros block M1 to M4 and have their supply pins on M4, so M5
+# straps over each macro take them up to the core mesh.
+define_pdn_grid -name srams -macro -cells {fakeregfile_128x64 fakeram_256x128} \
+  -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}

@@ -1,0 +1,133 @@
+Runs
+====
+
+Each placement run takes a synthesized netlist through the floorplan, the
+scan flop swap, global placement and detailed placement. Timing is taken at
+the slow corner (SS, 0.63 V, 100 C) after ``estimate_parasitics
+-placement``, with ideal clocks, the 5% derates and the specification's
+setup uncertainty, from the functional constraints. Slack is in ps.
+Utilization follows the plan: cells and taps over the core in the lane, and
+top cells, taps and SRAMs over the core less the lane footprints at the top.
+No run has been routed, so there is no routing overflow or DRC count yet.
+Figures that involve the SRAMs rest on their typical-only views and are
+estimates. Synthesis is recorded in :doc:`synthesis`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level and outline (um)
+     - setup WNS / TNS
+     - hold WNS
+     - utilization
+     - cell area (um2)
+     - cells
+     - record
+   * - P1
+     - lane, 80.784 x 66.96
+     - lane_clk +174 / 0, swp_clk +57 / 0
+     - lane_clk -128, swp_clk -26
+     - 60.3%
+     - 3,166
+     - 16,735
+     - :doc:`place_lane_outline`
+   * - P2
+     - lane, 80.784 x 72.36
+     - lane_clk +235 / 0, swp_clk +58 / 0
+     - lane_clk -127, swp_clk -22
+     - 55.9%
+     - 3,174
+     - 16,875
+     - :doc:`place_lane_outline`
+   * - P3
+     - top, 422.496 x 165.24
+     - swp_clk +87 / 0, xbar_clk +75 / 0, apb_clk +5,070 / 0
+     - swp_clk +31, xbar_clk +63
+     - 52.7%
+     - 3,780
+     - 30,739
+     - :doc:`place_top_xbar`
+   * - P4
+     - top, 422.496 x 165.24
+     - swp_clk +93 / 0, xbar_clk -23 / -31, apb_clk +5,079 / 0
+     - swp_clk +37, xbar_clk +60
+     - 52.8%
+     - 3,745
+     - 31,093
+     - :doc:`place_top_xbar`
+   * - P5
+     - lane, 80.784 x 72.36
+     - lane_clk +119 / 0, swp_clk +54 / 0
+     - lane_clk -318, swp_clk -37
+     - 66.6%
+     - 3,784
+     - 20,590
+     - :doc:`place_lane_outline`
+   * - P6
+     - lane, 96.336 x 72.36
+     - lane_clk +180 / 0, swp_clk +56 / 0
+     - lane_clk -321, swp_clk -29
+     - 55.9% (53.8% before placement)
+     - 3,799
+     - 20,763
+     - :doc:`place_lane_outline`
+   * - P7
+     - top, 484.704 x 165.24
+     - swp_clk +195 / 0, xbar_clk +66 / 0, apb_clk +4,844 / 0
+     - swp_clk +31, xbar_clk +60
+     - 50.2%
+     - 3,796
+     - 31,331
+     - :doc:`place_top_xbar`
+   * - P8
+     - top, 484.704 x 165.24
+     - swp_clk +158 / 0, xbar_clk +67 / 0, apb_clk +4,826 / 0
+     - swp_clk +32, xbar_clk +60, apb_clk +32
+     - 48.7%
+     - 3,416
+     - 28,820
+     - :doc:`place_top_xbar`
+
+P1 to P4 placed the first lane and top RTL, and P5 to P8 the netlists with
+six watchpoints. P8 placed a later top netlist (13,780 cells, 3,992
+registers) on the lanes of P6, and P6 and P8 are the current state. At the
+top, lane_clk slack comes from the lane's timing model (+213 ps in P7 and
+P8). Hold is shown for
+reference only. The worst lane_clk hold is at the ``wp_hit`` outputs,
+whose hold budget counts from the lane's clock tree (430 ps less the mean
+arrival), which is still ideal at 0 ps. The swp_clk miss is ``rb_start``
+with its -70 ps input delay. Both are left to the clock tree and hold
+repair. Cell counts include the taps (about 1,000 in
+the lane and 5,000 at the top).
+
+The checks that CI runs at the lane's global placement are recorded in
+:doc:`ci_lane_checks`.
+
+Run times of P6 and P7 on 8 threads, in seconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - floorplan
+     - scan swap
+     - global placement
+     - detailed placement
+   * - lane
+     - 2
+     - 1
+     - 10
+     - 7
+   * - top
+     - 20
+     - 2
+     - 14
+     - 11
+
+The lane's timing views take 2 to 45 s a corner, and ``make`` from the
+netlists to both checked placements and pictures took about 3 minutes. The
+early sign-off run took 2.5 minutes on the lane's placed DEF and 18 minutes
+on the top's netlist.
+
+The placed designs are drawn in ``images/sce_lane_placed.png`` and
+``images/sce_top_placed.png``, without the supply wires.
