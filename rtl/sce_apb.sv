@@ -159,7 +159,12 @@ module sce_apb
 
       // read bytes, byte 0 first
       if (waiting && !link_write && active_taken) begin
-        collected[8*link_addr[1:0] +: 8] <= active_rdata;
+        case (link_addr[1:0])
+          2'd0: collected[7:0] <= active_rdata;
+          2'd1: collected[15:8] <= active_rdata;
+          2'd2: collected[23:16] <= active_rdata;
+          default: collected[31:24] <= active_rdata;
+        endcase
         link_addr[1:0] <= link_addr[1:0] + 2'd1;
       end
 
