@@ -1,0 +1,180 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+export FLOW_HOME NUM_CORES
+
+BUILD := build
+LANE := $(BUILD)/lane
+TOP := $(BUILD)/top
+LANE_NETLIST := $(BUILD)/syn/sce_lane/synth.v
+TOP_NETLIST := $(BUILD)/syn/sce_top/synth.v
+LANE_SDC := constraints/sce_lane.func.sdc
+TOP_SDC := constraints/sce_top.func.sdc
+PICTURE_WIDTH := 600
+
+include tools/synth.mk
+include tools/pnr.mk
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+.PHONY: all lane-floorplan lane-place lane-views top-floorplan top-place \
+	reports pictures ci ci-lane ci-early ci-early-lane ci-early-top ci-function-lane ci-function-top ci-equivalence check-floorplan test-check-floorplan clean-layout FORCE
+
+all: top-place reports pictures check-floorplan
+
+# synth and the netlists come from the synthesis include
+
+# Each stage has a file of checksums of its inputs, which is rewritten only
+# when one of them changes, so a stage reruns on a change of content and
+# not of a time stamp.
+# $(call inputs,STAGE_FILE,INPUTS)
+define inputs
+$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+PLATFORM_SCRIPTS := flow/platform.tcl flow/outline.tcl
+
+# lane
+LANE_ENV := LEVEL=lane SIGNOFF_ROLE=slow FLOW_DIR=$(CURDIR)/flow RESULTS_DIR=$(CURDIR)/$(LANE) \
+	REPORTS_DIR=$(CURDIR)/$(LANE)/reports VIEWS_DIR=$(CURDIR)/$(LANE) \
+	NETLIST=$(CURDIR)/$(LANE_NETLIST) SDC_FILE=$(CURDIR)/$(LANE_SDC)
+LANE_SETTINGS := $(PLATFORM_SCRIPTS) flow/lane/settings.tcl
+LANE_CONSTRAINTS := $(LANE_SDC) constraints/sce_lane.common.sdc
+
+$(eval $(call inputs,$(LANE)/1_floorplan,$(LANE_NETLIST) $(LANE_CONSTRAINTS) $(LANE_SETTINGS) \
+	flow/lane/floorplan.tcl flow/lane/pdn.tcl pins/cluster_order.tcl))
+$(eval $(call inputs,$(LANE)/2_scan,$(LANE)/1_floorplan.odb $(LANE_SETTINGS) flow/scan_swap.tcl))
+$(eval $(call inputs,$(LANE)/3_global_place,$(LANE)/2_scan.odb $(LANE_CONSTRAINTS) $(LANE_SETTINGS) flow/global_place.tcl))
+$(eval $(call inputs,$(LANE)/4_detail_place,$(LANE)/3_global_place.odb $(LANE_CONSTRAINTS) $(LANE_SETTINGS) flow/detail_place.tcl))
+$(eval $(call inputs,$(LANE)/views,$(LANE)/4_detail_place.odb $(LANE_CONSTRAINTS) $(LANE_SETTINGS) flow/lane/views.tcl))
+
+$(LANE)/1_floorplan.odb $(LANE)/1_floorplan.def &: $(LANE)/1_floorplan.sum
+	$(call run_layout,$(LANE_ENV),flow/lane/floorplan.tcl,$(LANE)/logs/1_floorplan.log)
+
+$(LANE)/2_scan.odb $(LANE)/2_scan.def &: $(LANE)/2_scan.sum
+	$(call run_layout,$(LANE_ENV),flow/scan_swap.tcl,$(LANE)/logs/2_scan.log)
+
+$(LANE)/3_global_place.odb $(LANE)/3_global_place.def $(LANE)/3_global_place.v &: $(LANE)/3_global_place.sum
+	$(call run_layout,$(LANE_ENV),flow/global_place.tcl,$(LANE)/logs/3_global_place.log)
+
+$(LANE)/4_detail_place.odb $(LANE)/4_detail_place.def $(LANE)/4_detail_place.v &: $(LANE)/4_detail_place.sum
+	$(call run_layout,$(LANE_ENV),flow/detail_place.tcl,$(LANE)/logs/4_detail_place.log)
+
+# one session a corner
+$(LANE)/sce_lane.lef $(LANE)/sce_lane_slow.lib $(LANE)/sce_lane_fast.lib $(LANE)/sce_lane_typical.lib &: $(LANE)/views.sum
+	$(call run_layout,$(LANE_ENV) STAGE=4_detail_place CORNER=slow,flow/lane/views.tcl,$(LANE)/logs/views_slow.log)
+	$(call run_layout,$(LANE_ENV) STAGE=4_detail_place CORNER=typical,flow/lane/views.tcl,$(LANE)/logs/views_typical.log)
+	$(call run_layout,$(LANE_ENV) STAGE=4_detail_place CORNER=fast,flow/lane/views.tcl,$(LANE)/logs/views_fast.log)
+
+lane-floorplan: $(LANE)/1_floorplan.odb
+lane-place: $(LANE)/4_detail_place.odb
+lane-views: $(LANE)/sce_lane.lef
+
+# top
+LANE_VIEWS := $(LANE)/sce_lane.lef $(LANE)/sce_lane_slow.lib
+TOP_ENV := LEVEL=top SIGNOFF_ROLE=slow FLOW_DIR=$(CURDIR)/flow RESULTS_DIR=$(CURDIR)/$(TOP) \
+	REPORTS_DIR=$(CURDIR)/$(TOP)/reports LANE_VIEWS=$(CURDIR)/$(LANE) \
+	NETLIST=$(CURDIR)/$(TOP_NETLIST) SDC_FILE=$(CURDIR)/$(TOP_SDC)
+TOP_SETTINGS := $(PLATFORM_SCRIPTS) flow/top/settings.tcl $(LANE_VIEWS)
+TOP_CONSTRAINTS := $(TOP_SDC) constraints/sce_top.common.sdc
+
+$(eval $(call inputs,$(TOP)/1_floorplan,$(TOP_NETLIST) $(TOP_CONSTRAINTS) $(TOP_SETTINGS) \
+	flow/top/floorplan.tcl flow/top/pdn.tcl pins/cluster_order.tcl))
+$(eval $(call inputs,$(TOP)/2_scan,$(TOP)/1_floorplan.odb $(TOP_SETTINGS) flow/scan_swap.tcl))
+$(eval $(call inputs,$(TOP)/3_global_place,$(TOP)/2_scan.odb $(TOP_CONSTRAINTS) $(TOP_SETTINGS) flow/global_place.tcl))
+$(eval $(call inputs,$(TOP)/4_detail_place,$(TOP)/3_global_place.odb $(TOP_CONSTRAINTS) $(TOP_SETTINGS) flow/detail_place.tcl))
+
+$(TOP)/1_floorplan.odb $(TOP)/1_floorplan.def &: $(TOP)/1_floorplan.sum
+	$(call run_layout,$(TOP_ENV),flow/top/floorplan.tcl,$(TOP)/logs/1_floorplan.log)
+
+$(TOP)/2_scan.odb $(TOP)/2_scan.def &: $(TOP)/2_scan.sum
+	$(call run_layout,$(TOP_ENV),flow/scan_swap.tcl,$(TOP)/logs/2_scan.log)
+
+$(TOP)/3_global_place.odb $(TOP)/3_global_place.def $(TOP)/3_global_place.v &: $(TOP)/3_global_place.sum
+	$(call run_layout,$(TOP_ENV),flow/global_place.tcl,$(TOP)/logs/3_global_place.log)
+
+$(TOP)/4_detail_place.odb $(TOP)/4_detail_place.def $(TOP)/4_detail_place.v &: $(TOP)/4_detail_place.sum
+	$(call run_layout,$(TOP_ENV),flow/detail_place.tcl,$(TOP)/logs/4_detail_place.log)
+
+top-floorplan: $(TOP)/1_floorplan.odb
+top-place: $(TOP)/4_detail_place.odb
+
+# timing at the slow corner after detailed placement
+$(eval $(call inputs,$(LANE)/reports/4_detail_place,$(LANE)/4_detail_place.odb $(LANE_CONSTRAINTS) $(LANE_SETTINGS) flow/report.tcl))
+$(eval $(call inputs,$(TOP)/reports/4_detail_place,$(TOP)/4_detail_place.odb $(TOP_CONSTRAINTS) $(TOP_SETTINGS) flow/report.tcl))
+
+$(LANE)/reports/4_detail_place.txt: $(LANE)/reports/4_detail_place.sum
+	$(call run_layout,$(LANE_ENV) STAGE=4_detail_place,flow/report.tcl,$@)
+
+$(TOP)/reports/4_detail_place.txt: $(TOP)/reports/4_detail_place.sum
+	$(call run_layout,$(TOP_ENV) STAGE=4_detail_place,flow/report.tcl,$@)
+
+reports: $(LANE)/reports/4_detail_place.txt $(TOP)/reports/4_detail_place.txt
+
+# pictures, committed under runs/images
+runs/images/sce_lane_placed.png: $(LANE)/4_detail_place.def flow/picture.tcl
+	$(call run_picture,$(LANE_ENV) STAGE=4_detail_place PICTURE=$(CURDIR)/$@ PICTURE_WIDTH=$(PICTURE_WIDTH),flow/picture.tcl,$(LANE)/logs/picture.log)
+
+runs/images/sce_top_placed.png: $(TOP)/4_detail_place.def flow/picture.tcl
+	$(call run_picture,$(TOP_ENV) STAGE=4_detail_place PICTURE=$(CURDIR)/$@ PICTURE_WIDTH=$(PICTURE_WIDTH),flow/picture.tcl,$(TOP)/logs/picture.log)
+
+pictures: runs/images/sce_lane_placed.png runs/images/sce_top_placed.png
+
+# floorplan and scan targets
+CHECK_FLOORPLAN := python3 scripts/check_floorplan.py
+
+check-floorplan: $(LANE)/4_detail_place.def $(TOP)/4_detail_place.def scripts/check_floorplan.py
+	$(CHECK_FLOORPLAN) --level lane $(LANE)/4_detail_place.def
+	$(CHECK_FLOORPLAN) --level top --lane-lef $(LANE)/sce_lane.lef $(TOP)/4_detail_place.def
+
+# a lane whose tap[1] was moved to the spine edge must fail
+test-check-floorplan:
+	$(CHECK_FLOORPLAN) --level lane tests/cases/lane_pin_edge/good.def
+	@mkdir -p $(LANE)
+	@if $(CHECK_FLOORPLAN) --level lane tests/cases/lane_pin_edge/bad.def > $(LANE)/check_floorplan_bad.log 2>&1; then \
+		echo "check_floorplan passed a pin on the wrong edge"; exit 1; fi
+	@grep -q "tap\[1\] is on the south edge" $(LANE)/check_floorplan_bad.log || \
+		{ cat $(LANE)/check_floorplan_bad.log; echo "check_floorplan failed for another reason"; exit 1; }
+	@echo "check_floorplan: bad case refused as expected"
+
+# CI: the lane through global placement, with its checks
+$(eval $(call inputs,$(LANE)/reports/ci,$(LANE)/3_global_place.odb $(LANE_CONSTRAINTS) $(LANE_SETTINGS) flow/checks.tcl))
+
+$(LANE)/reports/ci.txt: $(LANE)/reports/ci.sum
+	$(call run_layout,$(LANE_ENV) STAGE=3_global_place,flow/checks.tcl,$(LANE)/logs/checks.log)
+	cp $(LANE)/logs/checks.log $@
+
+ci-lane: $(LANE)/reports/ci.txt $(LANE)/3_global_place.def $(LANE)/3_global_place.v
+	$(CHECK_FLOORPLAN) --level lane $(LANE)/3_global_place.def
+
+# constraints and taps of every level before routing
+ci-early-lane: $(LANE)/3_global_place.def
+	signoff run signoff/sce_lane.toml --early $(LANE)/3_global_place.def
+
+ci-early-top: $(TOP_NETLIST)
+	signoff run signoff/sce_top.toml --early $(TOP_NETLIST)
+
+ci-early: ci-early-lane ci-early-top
+
+# the testbench on the RTL, with mutants, at both levels
+ci-function-lane:
+	signoff run signoff/sce_lane.toml --only lock,design,bench,mutants --out $(BUILD)/ci/function_lane
+
+ci-function-top:
+	signoff run signoff/sce_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/function_top
+
+# the lane's netlist at global placement, scan flops in, against its RTL
+ci-equivalence: ci-lane
+	$(MAKE) eqcheck-lane EQ_LANE_NETLIST=$(LANE)/3_global_place.v
+
+ci: ci-function-lane ci-function-top ci-lane ci-equivalence test-check-floorplan ci-early
+
+clean-layout:
+	rm -rf $(LANE) $(TOP)
+
+FORCE:
+
+include flow/top.mk
