@@ -11,13 +11,17 @@ LANE_SDC := constraints/sce_lane.func.sdc
 TOP_SDC := constraints/sce_top.func.sdc
 PICTURE_WIDTH := 600
 
+# $(call run_gds,DEF,GDS,LOG)
+run_gds = @mkdir -p $(dir $(3)) && echo "gds: $(2)" && \
+	klayout -zz -r flow/gds.py -rd def=$(1) -rd gds=$(2) -rd platform=$(FLOW_HOME)/platforms/asap7 > $(3) 2>&1 || { tail -n 40 $(3); exit 1; }
+
 include tools/synth.mk
 include tools/pnr.mk
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
-.PHONY: all lane-floorplan lane-place lane-views top-floorplan top-place \
+.PHONY: all lane lane-floorplan lane-place lane-clock lane-route lane-final lane-views top-floorplan top-place \
 	reports pictures ci ci-lane ci-early ci-early-lane ci-early-top ci-function-lane ci-function-top ci-equivalence check-floorplan test-check-floorplan clean-layout FORCE
 
 all: top-place reports pictures check-floorplan
@@ -38,18 +42,31 @@ endef
 PLATFORM_SCRIPTS := flow/platform.tcl flow/outline.tcl
 
 # lane
-LANE_ENV := LEVEL=lane SIGNOFF_ROLE=slow FLOW_DIR=$(CURDIR)/flow RESULTS_DIR=$(CURDIR)/$(LANE) \
+# Layout runs of the lane are pinned to four threads, so that they repeat exactly.
+LANE_SDCS := $(CURDIR)/constraints/sce_lane.func.sdc $(CURDIR)/constraints/sce_lane.shift.sdc
+LANE_ENV := LEVEL=lane SIGNOFF_ROLE=slow NUM_CORES=4 FLOW_DIR=$(CURDIR)/flow RESULTS_DIR=$(CURDIR)/$(LANE) \
 	REPORTS_DIR=$(CURDIR)/$(LANE)/reports VIEWS_DIR=$(CURDIR)/$(LANE) \
-	NETLIST=$(CURDIR)/$(LANE_NETLIST) SDC_FILE=$(CURDIR)/$(LANE_SDC)
+	NETLIST=$(CURDIR)/$(LANE_NETLIST) SDC_FILE=$(CURDIR)/$(LANE_SDC) SDC_FILES="$(LANE_SDCS)"
 LANE_SETTINGS := $(PLATFORM_SCRIPTS) flow/lane/settings.tcl
 LANE_CONSTRAINTS := $(LANE_SDC) constraints/sce_lane.common.sdc
+LANE_ALL_CONSTRAINTS := $(LANE_CONSTRAINTS) constraints/sce_lane.shift.sdc
+
+# The chains are stitched after global placement once the stitch script exists.
+SCAN_STITCH := $(wildcard flow/scan_stitch.tcl)
+LANE_PLACED := $(if $(SCAN_STITCH),3_scan_stitch,3_global_place)
 
 $(eval $(call inputs,$(LANE)/1_floorplan,$(LANE_NETLIST) $(LANE_CONSTRAINTS) $(LANE_SETTINGS) \
 	flow/lane/floorplan.tcl flow/lane/pdn.tcl pins/cluster_order.tcl))
 $(eval $(call inputs,$(LANE)/2_scan,$(LANE)/1_floorplan.odb $(LANE_SETTINGS) flow/scan_swap.tcl))
 $(eval $(call inputs,$(LANE)/3_global_place,$(LANE)/2_scan.odb $(LANE_CONSTRAINTS) $(LANE_SETTINGS) flow/global_place.tcl))
-$(eval $(call inputs,$(LANE)/4_detail_place,$(LANE)/3_global_place.odb $(LANE_CONSTRAINTS) $(LANE_SETTINGS) flow/detail_place.tcl))
-$(eval $(call inputs,$(LANE)/views,$(LANE)/4_detail_place.odb $(LANE_CONSTRAINTS) $(LANE_SETTINGS) flow/lane/views.tcl))
+$(eval $(call inputs,$(LANE)/3_scan_stitch,$(LANE)/3_global_place.odb $(LANE_SETTINGS) $(SCAN_STITCH)))
+$(eval $(call inputs,$(LANE)/4_detail_place,$(LANE)/$(LANE_PLACED).odb $(LANE_CONSTRAINTS) $(LANE_SETTINGS) flow/detail_place.tcl))
+$(eval $(call inputs,$(LANE)/5_clock_tree,$(LANE)/4_detail_place.odb $(LANE_ALL_CONSTRAINTS) $(LANE_SETTINGS) flow/clock_tree.tcl))
+$(eval $(call inputs,$(LANE)/5_global_route,$(LANE)/5_clock_tree.odb $(LANE_ALL_CONSTRAINTS) $(LANE_SETTINGS) flow/global_route.tcl))
+$(eval $(call inputs,$(LANE)/5_detail_route,$(LANE)/5_global_route.odb $(LANE_ALL_CONSTRAINTS) $(LANE_SETTINGS) flow/detail_route.tcl))
+$(eval $(call inputs,$(LANE)/6_final,$(LANE)/5_detail_route.odb $(LANE_SETTINGS) flow/final.tcl))
+$(eval $(call inputs,$(LANE)/6_final_gds,$(LANE)/6_final.def flow/gds.py))
+$(eval $(call inputs,$(LANE)/views,$(LANE)/6_final.odb $(LANE_CONSTRAINTS) $(LANE_SETTINGS) flow/lane/views.tcl))
 
 $(LANE)/1_floorplan.odb $(LANE)/1_floorplan.def &: $(LANE)/1_floorplan.sum
 	$(call run_layout,$(LANE_ENV),flow/lane/floorplan.tcl,$(LANE)/logs/1_floorplan.log)
@@ -60,18 +77,40 @@ $(LANE)/2_scan.odb $(LANE)/2_scan.def &: $(LANE)/2_scan.sum
 $(LANE)/3_global_place.odb $(LANE)/3_global_place.def $(LANE)/3_global_place.v &: $(LANE)/3_global_place.sum
 	$(call run_layout,$(LANE_ENV),flow/global_place.tcl,$(LANE)/logs/3_global_place.log)
 
+$(LANE)/3_scan_stitch.odb $(LANE)/3_scan_stitch.def $(LANE)/3_scan_stitch.v &: $(LANE)/3_scan_stitch.sum
+	$(call run_layout,$(LANE_ENV) IN_STAGE=3_global_place OUT_STAGE=3_scan_stitch,$(SCAN_STITCH),$(LANE)/logs/3_scan_stitch.log)
+
 $(LANE)/4_detail_place.odb $(LANE)/4_detail_place.def $(LANE)/4_detail_place.v &: $(LANE)/4_detail_place.sum
-	$(call run_layout,$(LANE_ENV),flow/detail_place.tcl,$(LANE)/logs/4_detail_place.log)
+	$(call run_layout,$(LANE_ENV) IN_STAGE=$(LANE_PLACED),flow/detail_place.tcl,$(LANE)/logs/4_detail_place.log)
+
+$(LANE)/5_clock_tree.odb $(LANE)/5_clock_tree.def &: $(LANE)/5_clock_tree.sum
+	$(call run_layout,$(LANE_ENV),flow/clock_tree.tcl,$(LANE)/logs/5_clock_tree.log)
+
+$(LANE)/5_global_route.odb $(LANE)/5_global_route.def &: $(LANE)/5_global_route.sum
+	$(call run_layout,$(LANE_ENV),flow/global_route.tcl,$(LANE)/logs/5_global_route.log)
+
+$(LANE)/5_detail_route.odb $(LANE)/5_detail_route.def &: $(LANE)/5_detail_route.sum
+	$(call run_layout,$(LANE_ENV),flow/detail_route.tcl,$(LANE)/logs/5_detail_route.log)
+
+$(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.v $(LANE)/6_final.sdc &: $(LANE)/6_final.sum
+	$(call run_layout,$(LANE_ENV),flow/final.tcl,$(LANE)/logs/6_final.log)
+
+$(LANE)/6_final.gds: $(LANE)/6_final_gds.sum
+	$(call run_gds,$(LANE)/6_final.def,$@,$(LANE)/logs/6_final_gds.log)
 
 # one session a corner
 $(LANE)/sce_lane.lef $(LANE)/sce_lane_slow.lib $(LANE)/sce_lane_fast.lib $(LANE)/sce_lane_typical.lib &: $(LANE)/views.sum
-	$(call run_layout,$(LANE_ENV) STAGE=4_detail_place CORNER=slow,flow/lane/views.tcl,$(LANE)/logs/views_slow.log)
-	$(call run_layout,$(LANE_ENV) STAGE=4_detail_place CORNER=typical,flow/lane/views.tcl,$(LANE)/logs/views_typical.log)
-	$(call run_layout,$(LANE_ENV) STAGE=4_detail_place CORNER=fast,flow/lane/views.tcl,$(LANE)/logs/views_fast.log)
+	$(call run_layout,$(LANE_ENV) STAGE=6_final CORNER=slow,flow/lane/views.tcl,$(LANE)/logs/views_slow.log)
+	$(call run_layout,$(LANE_ENV) STAGE=6_final CORNER=typical,flow/lane/views.tcl,$(LANE)/logs/views_typical.log)
+	$(call run_layout,$(LANE_ENV) STAGE=6_final CORNER=fast,flow/lane/views.tcl,$(LANE)/logs/views_fast.log)
 
 lane-floorplan: $(LANE)/1_floorplan.odb
 lane-place: $(LANE)/4_detail_place.odb
+lane-clock: $(LANE)/5_clock_tree.odb
+lane-route: $(LANE)/5_detail_route.odb
+lane-final: $(LANE)/6_final.odb $(LANE)/6_final.gds
 lane-views: $(LANE)/sce_lane.lef
+lane: lane-final lane-views
 
 # top
 LANE_VIEWS := $(LANE)/sce_lane.lef $(LANE)/sce_lane_slow.lib
@@ -177,4 +216,4 @@ clean-layout:
 
 FORCE:
 
-include flow/top.mk
+-include flow/top.mk
