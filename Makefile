@@ -17,6 +17,7 @@ run_gds = @mkdir -p $(dir $(3)) && echo "gds: $(2)" && \
 
 include tools/synth.mk
 include tools/pnr.mk
+include scripts/checks.mk
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
