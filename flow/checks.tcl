@@ -27,11 +27,55 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 set setup_log [sta::redirect_string_end]
 puts $setup_log
+# An endpoint that only asynchronous inputs reach has no arrival in the
+# timer, because such inputs carry a set_max_delay and no input delay. It
+# passes only if, once its inputs are given a zero input delay here, every
+# path to it falls under a set_max_delay. Any other untimed endpoint fails.
+set untimed_pins {}
 foreach line [split $setup_log \n] {
-  if {[regexp {^\[?WARNING|^Warning} $line]} {
+  if {[regexp {^\s+(\S+/\S+)\s*$} $line -> pin_name]} {
+    lappend untimed_pins $pin_name
+  } elseif {[regexp {^\[?WARNING|^Warning} $line] && ![regexp {unconstrained endpoint} $line]} {
     lappend failures "check_setup: $line"
   }
 }
+set asynchronous_pins {}
+foreach pin_name $untimed_pins {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    lappend failures "check_setup: unconstrained endpoint $pin_name not found"
+    continue
+  }
+  set starts [get_fanin -to $pin -startpoints_only -flat]
+  set asynchronous [expr {[llength $starts] > 0}]
+  foreach start $starts {
+    if {![get_property $start is_port] || [get_property $start direction] ne "input"} {
+      set asynchronous 0
+    }
+  }
+  if {$asynchronous} {
+    lappend asynchronous_pins $pin $starts
+  } else {
+    lappend failures "check_setup: unconstrained endpoint $pin_name"
+  }
+}
+foreach {pin starts} $asynchronous_pins {
+  set_input_delay 0 -clock [lindex [all_clocks] 0] $starts
+}
+foreach {pin starts} $asynchronous_pins {
+  sta::redirect_string_begin
+  report_checks -from $starts -to $pin -path_delay max -format end
+  set bound_log [sta::redirect_string_end]
+  if {[regexp {group path delay} $bound_log]} {
+    puts "asynchronous input endpoint: [get_full_name $pin] from [lmap start $starts {get_full_name $start}], bounded by set_max_delay"
+  } else {
+    lappend failures "check_setup: unconstrained endpoint [get_full_name $pin] from an input with no delay and no set_max_delay"
+  }
+}
+if {[llength $asynchronous_pins]} {
+  unset_input_delay [concat {*}[lmap {pin starts} $asynchronous_pins {set starts}]]
+}
+
 set unconstrained [find_timing_paths -unconstrained -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_min 1e30]
 if {[llength $unconstrained] > 0} {
   set first [get_full_name [get_property [lindex $unconstrained 0] endpoint]]

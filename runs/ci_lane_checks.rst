@@ -40,40 +40,23 @@ global placement with one bucket bank moved 10 um down onto its neighbour:
 
    FAIL macro u_compressor.u_bucket_table.u_bucket_bank_1.u_macro: overlaps u_compressor.u_bucket_table.u_bucket_bank_0.u_macro
 
-On the lane as it stands the checks fail on one endpoint, the first stage
+On the lane as it stood the checks failed on one endpoint, the first stage
 of the configuration request's synchronizer. ``cfg_req`` is bounded by a
 ``set_max_delay`` but has no input delay, so ``check_setup`` counts the
-flop's D pin as unconstrained. The same checks on the top (not part of CI)
-find 32 unconstrained endpoints (16 of the top's ``scan_out`` bits, which
-the functional mode ties low in the RTL, and the reset pins of the eight
-lanes' timing models) and 116 unconstrained paths, the first to the write
-clock pin of a bucket-table SRAM behind its clock gate.
+flop's D pin as unconstrained, although the sign-off check ``constrained``
+accepts the bound. The rule now gives such an endpoint a second look: when
+only input ports reach it, they get a zero input delay inside the check, and
+the endpoint passes only if every path to it then falls in the path-delay
+group of a ``set_max_delay``. With the bound on the configuration inputs
+removed from a copy of the constraints, the rule fails as it should:
 
 .. code-block:: text
 
-   Warning: There is 1 unconstrained endpoint.
-     u_cfg_target.u_req_sync.stage[0]$_DFF_P_/D
+   FAIL check_setup: unconstrained endpoint u_cfg_target.u_req_sync.stage[0]$_DFF_P_/D from an input with no delay and no set_max_delay
+   FAIL report_checks -unconstrained: 42 endpoints, first u_cfg_target.reg_read$_SDFF_PP0_/D
 
-Both are for the constraints to settle. The early sign-off run on the
-lane's DEF (``signoff run signoff/sce_lane.toml --early``) passes its lock,
-placement, constrained, exceptions and sdc checks in 2.5 minutes, and notes
-the configuration ports as timed by ``set_max_delay`` alone. On the top's
-netlist it takes 18 minutes and fails ``constrained`` on the 16 top-level
-``scan_in`` bits, which have no input delay in func mode. It also notes
-that the lane's Liberty is looked for under ``build/sce_lane/``, while the
-flow writes the lane's views to ``build/lane/``.
-
-The netlist of this step, with the scan flops swapped in, was proved equal
-to the lane's RTL in 9 s with ``scan_en`` held at 0. The proof needs the
-SLVT Liberty besides RVT and LVT, because placement repair picks SLVT cells
-(83 in the lane, 0.4%, and 807 at the top, 3.4%), while the equivalence
-job lists RVT and LVT only.
-
-The floorplan check (``scripts/check_floorplan.py``) was seen to fail on the
-small case ``tests/cases/lane_pin_edge/bad.def``, in which ``tap[1]`` sits
-on the spine edge, and ``make test-check-floorplan`` expects that failure:
-
-.. code-block:: text
-
-   MISS pins: tap[1] is on the south edge, cluster pins belong on the north edge
-   check_floorplan: 1 misses in tests/cases/lane_pin_edge/bad.def
+The same checks on the top (not part of CI) find 32 unconstrained endpoints
+(16 of the top's ``scan_out`` bits, which the functional mode ties low in
+the RTL, and the reset pins of the eight lanes' timing models) and 116
+unconstrained paths, the first to the write clock pin of a bucket-table SRAM
+behind its clock gate.
