@@ -43,4 +43,49 @@ test-four-state:
 
 own-checks: scan-shift four-state
 
-test-own-checks: test-scan-shift test-four-state
+test-own-checks: test-scan-shift test-four-state test-targets
+
+# targets that the sign-off command does not measure
+TARGETS := python3 scripts/targets.py
+FINAL_STAGE ?= 6_final
+LANE_SPEF_DIR ?= $(BUILD)/signoff_lane/parasitics
+TOP_SPEF_DIR ?= $(BUILD)/signoff_top/parasitics
+
+.PHONY: targets targets-lane targets-top targets-clocks targets-flat test-targets
+
+# utilization as the plan defines it, at the scan swap where the outline is sized
+targets-lane: $(LANE)/2_scan.def $(LANE)/$(FINAL_STAGE).def
+	$(TARGETS) utilization --level lane $(LANE)/2_scan.def
+	$(TARGETS) hold-share --level lane $(LANE)/$(FINAL_STAGE).def
+	$(TARGETS) slvt --level lane $(LANE)/$(FINAL_STAGE).def
+	$(TARGETS) cells --level lane $(LANE)/$(FINAL_STAGE).def
+
+targets-top: $(TOP)/2_scan.def $(TOP)/$(FINAL_STAGE).def $(LANE)/sce_lane.lef
+	$(TARGETS) utilization --level top --lane-lef $(LANE)/sce_lane.lef $(TOP)/2_scan.def
+	$(TARGETS) hold-share --level top --lane-lef $(LANE)/sce_lane.lef $(TOP)/$(FINAL_STAGE).def
+	$(TARGETS) slvt --level top --lane-lef $(LANE)/sce_lane.lef $(TOP)/$(FINAL_STAGE).def
+	$(TARGETS) cells --level top --lane-lef $(LANE)/sce_lane.lef $(TOP)/$(FINAL_STAGE).def
+
+# insertion and skew at SS, the top's swp_clk through to the lanes' registers
+targets-clocks: $(LANE)/$(FINAL_STAGE).odb $(TOP)/$(FINAL_STAGE).odb
+	@mkdir -p $(CHECKS)
+	env LEVEL=lane DATABASE=$(LANE)/$(FINAL_STAGE).odb SDC_FILE=constraints/sce_lane.func.sdc \
+		REPORT=$(CHECKS)/lane_clocks.tsv $(LAYOUT_TOOL) -exit scripts/targets_clocks.tcl
+	env LEVEL=top DATABASE=$(TOP)/$(FINAL_STAGE).odb SDC_FILE=constraints/sce_top.func.sdc \
+		LANE_VIEWS=$(CURDIR)/$(LANE) LANE_CLOCKS=$(CHECKS)/lane_clocks.tsv \
+		REPORT=$(CHECKS)/top_clocks.tsv $(LAYOUT_TOOL) -exit scripts/targets_clocks.tcl
+
+# flat timing across the hierarchy, both modes, slow and fast
+targets-flat: $(LANE)/$(FINAL_STAGE).v $(TOP)/$(FINAL_STAGE).v
+	status=0; for mode in func shift; do for corner in slow fast; do \
+		env MODE=$$mode CORNER=$$corner SDC_FILE=constraints/sce_top.$$mode.sdc \
+			LANE_NETLIST=$(LANE)/$(FINAL_STAGE).v TOP_NETLIST=$(TOP)/$(FINAL_STAGE).v \
+			LANE_SPEF=$(LANE_SPEF_DIR)/$$corner.spef TOP_SPEF=$(TOP_SPEF_DIR)/$$corner.spef \
+			REPORT_DIR=$(CHECKS)/flat/$$mode.$$corner $(LAYOUT_TOOL) -exit scripts/targets_flat.tcl || status=1; \
+	done; done; exit $$status
+
+targets: targets-lane targets-top targets-clocks targets-flat
+
+# each target script must refuse its bad cases
+test-targets:
+	LAYOUT_TOOL=$(LAYOUT_TOOL) sh scripts/test_targets.sh $(CHECKS)/targets_tests
