@@ -10,13 +10,13 @@ module sce_tb;
   localparam real LANE_PERIOD = 1.25;
   localparam real XBAR_PERIOD = 1.0;
   localparam real APB_PERIOD = 10.0;
+  localparam real APB_FAST_PERIOD = 2.5;
   localparam real WATCHDOG_NS = 100000.0;
 
   // drive delays after the clock edge, inside the port budgets
   localparam real TAP_DELAY = 0.45;
   localparam real XBAR_DELAY = 0.3;
   localparam real AXIS_DELAY = 0.3;
-  localparam real APB_DELAY = 3.0;
 
   // tap styles
   localparam int TAP_HOLD = 0;
@@ -190,10 +190,20 @@ module sce_tb;
     forever #(XBAR_PERIOD / 2.0) xbar_clk = ~xbar_clk;
   end
 
+  // The watchpoints run makes some 700 APB accesses, so it clocks the APB side four times
+  // faster to keep its run time down. The link is a four-phase handshake and holds at any ratio.
+  real apb_period = APB_PERIOD;
+  real apb_delay = 3.0;
+
   initial begin
+    string name;
+    if ($value$plusargs("test=%s", name) && name == "watchpoints") begin
+      apb_period = APB_FAST_PERIOD;
+      apb_delay = 0.75;
+    end
     apb_clk = 1'b0;
     #1.3;
-    forever #(APB_PERIOD / 2.0) apb_clk = ~apb_clk;
+    forever #(apb_period / 2.0) apb_clk = ~apb_clk;
   end
 
   // lanes
@@ -228,6 +238,8 @@ module sce_tb;
   int         wp_busy [LANES];
   int         wp_holdoff [LANES];
   int         hits_seen [LANES];
+  int         watch_hits [LANES][W];
+  int         near_bit [LANES][W];
   int         hit_cycles_checked;
 
   function automatic void watch_clear(int n);
@@ -271,6 +283,9 @@ module sce_tb;
     if (expected != 0) begin
       hits_seen[n]++;
     end
+    for (int w = 0; w < W; w++) begin
+      watch_hits[n][w] += int'(expected[w]);
+    end
   endtask
 
   function automatic word_t drift_value();
@@ -291,11 +306,19 @@ module sce_tb;
         for (int j = 0; j < TAP_WORDS; j++) begin
           tap_words[n][j] = $urandom_range(7) == 0 ? 64'h0 : {$urandom(), $urandom()};
         end
+        // A near miss differs from the value in one bit, which walks through the word so that
+        // every bit of every compare is seen to stop a hit.
         for (int w = 0; w < W; w++) begin
-          if ($urandom_range(2) == 0) begin
-            int index = wp_select_active[n][w] < TAP_WORDS ? int'(wp_select_active[n][w]) : 0;
-            tap_words[n][index] = (wp_value_active[n][w] & wp_mask_active[n][w])
-                                | ({$urandom(), $urandom()} & ~wp_mask_active[n][w]);
+          int choice = $urandom_range(5);
+          if (choice < 3) begin
+            int    index = wp_select_active[n][w] < TAP_WORDS ? int'(wp_select_active[n][w]) : 0;
+            word_t word = (wp_value_active[n][w] & wp_mask_active[n][w])
+                        | ({$urandom(), $urandom()} & ~wp_mask_active[n][w]);
+            if (choice == 2) begin
+              word[near_bit[n][w]] = ~word[near_bit[n][w]];
+              near_bit[n][w] = (near_bit[n][w] + 1) % 64;
+            end
+            tap_words[n][index] = word;
           end
         end
       end
@@ -662,7 +685,7 @@ module sce_tb;
       @(posedge swp_clk);
       if (!swp_rst_n) begin
         swp_low_edges++;
-        if (swp_low_edges >= 2 && axis_tvalid !== 1'b0) begin
+        if (checks_on && swp_low_edges >= 2 && axis_tvalid !== 1'b0) begin
           miss("axis_tvalid is not low during the swp_clk reset");
         end
         snapshot_lines.delete();
@@ -703,6 +726,17 @@ module sce_tb;
     end
   end
 
+  // apb_prdata is zero except in the cycle that completes a read
+  initial begin
+    forever begin
+      @(posedge apb_clk);
+      if (checks_on && apb_prdata !== '0
+          && !(apb_pready === 1'b1 && apb_psel && apb_penable && !apb_pwrite)) begin
+        miss($sformatf("apb_prdata is %08h outside a read", apb_prdata));
+      end
+    end
+  end
+
   // APB master
 
   bit apb_busy;
@@ -720,14 +754,14 @@ module sce_tb;
     apb_busy = 1'b1;
 
     @(posedge apb_clk);
-    #(APB_DELAY);
+    #(apb_delay);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = data;
     @(posedge apb_clk);
-    #(APB_DELAY);
+    #(apb_delay);
     apb_penable = 1'b1;
     forever begin
       @(posedge apb_clk);
@@ -756,7 +790,7 @@ module sce_tb;
     if (!aborted && error && read_data !== '0) begin
       miss($sformatf("APB access to %03h with an error returned data %08h", address, read_data));
     end
-    #(APB_DELAY);
+    #(apb_delay);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_accesses++;
@@ -996,6 +1030,15 @@ module sce_tb;
     end
   endtask
 
+  // with the stream idle, both capture buffers are free
+  task automatic check_buffers_free(string when);
+    bit [31:0] status;
+    reg_read(STATUS, status);
+    if (status[2:0] != 3'b001) begin
+      miss($sformatf("STATUS reads %08h %s, expected both buffers free and the table cleared", status, when));
+    end
+  endtask
+
   task automatic swp_reset_assert();
     @(posedge swp_clk);
     #0.2;
@@ -1080,6 +1123,7 @@ module sce_tb;
       miss($sformatf("DRAIN_MAX is %0d, expected 201 to 208 for eight lanes", drain));
     end
     reg_check(SNAPSHOT_COUNT, 32'(snapshots_in_epoch));
+    check_buffers_free("at the end");
     for (int n = 0; n < LANES; n++) begin
       check_lane_counts(n, 1'b1);
     end
@@ -1182,69 +1226,105 @@ module sce_tb;
     return packed_tap;
   endfunction
 
+  // every watchpoint of this lane must have hit since the counts were taken
+  task automatic check_watch_hits(int n, int counts [W], string when);
+    for (int w = 0; w < W; w++) begin
+      if (watch_hits[n][w] == counts[w]) begin
+        miss($sformatf("lane %0d watchpoint %0d raised no hit %s", n, w, when));
+      end
+    end
+  endtask
+
   task automatic run_watchpoints();
-    int hits_before;
+    int         hits_before;
+    int         counts [LANES][W];
+    bit [W-1:0] all_on = '1;
 
     configure(8'h00, 16'h0);
     for (int n = 0; n < LANES; n++) begin
       tap_style[n] = TAP_WATCH;
     end
 
-    // every lane, one watchpoint each
+    // every watchpoint of every lane on a word of its own, fully masked
     for (int n = 0; n < LANES; n++) begin
-      int w = n % W;
-      watch_write(n, w, 3 * n, {$urandom(), $urandom()}, 64'hFFFF_FFFF_FFFF_FFFF);
-      lane_write(n, WP_ENABLE, 32'(1 << w));
+      for (int w = 0; w < W; w++) begin
+        watch_write(n, w, (5 * n + 4 * w) % TAP_WORDS, {$urandom(), $urandom()}, 64'hFFFF_FFFF_FFFF_FFFF);
+      end
+      lane_write(n, WP_ENABLE, 32'(all_on));
     end
+    counts = watch_hits;
     #(200.0);
     for (int n = 0; n < LANES; n++) begin
-      if (hits_seen[n] == 0) begin
-        miss($sformatf("lane %0d raised no hit", n));
+      check_watch_hits(n, counts[n], "on its first settings");
+    end
+
+    // New settings written while enabled are held, and lane 0 reads them back. The last
+    // watchpoint of each lane takes a select above 23, which compares word 0.
+    for (int n = 0; n < LANES; n++) begin
+      for (int w = 0; w < W; w++) begin
+        bit [7:0] base = 8'(32 * w);
+        int       select = w == W - 1 ? TAP_WORDS + n : (5 * n + 4 * w + 2) % TAP_WORDS;
+        lane_write(n, WP_MASK_LO + base, $urandom() | 32'h0101_0101);
+        lane_write(n, WP_MASK_HI + base, $urandom() | 32'h0101_0101);
+        lane_write(n, WP_VALUE_HI + base, $urandom());
+        lane_write(n, WP_SELECT + base, 32'(select));
       end
     end
-
-    // all watchpoints of lanes 0 and 7, with masks and an out-of-range select
-    for (int i = 0; i < 2; i++) begin
-      int n = i * 7;
+    reg_check(12'h100 + 12'(WP_ENABLE), 32'(all_on));
+    for (int w = 0; w < W; w++) begin
+      for (int field = 0; field < 5; field++) begin
+        bit [11:0] address = 12'h100 + 12'(WP_SELECT) + 12'(32 * w + 4 * field);
+        reg_check(address, model_read(address));
+      end
+    end
+    for (int n = 0; n < LANES; n++) begin
       lane_write(n, WP_ENABLE, 32'h0);
-      watch_write(n, 0, 5, {$urandom(), $urandom()}, 64'hFFFF_FFFF_FFFF_FFFF);
-      watch_write(n, 1, 29, {$urandom(), $urandom()}, 64'h0000_FFFF_0000_FFFF);
-      watch_write(n, 2, 23, {$urandom(), $urandom()}, 64'hF0F0_0000_0000_0001);
-      watch_write(n, W - 1, 12, {$urandom(), $urandom()}, 64'h0);
-      lane_write(n, WP_ENABLE, 32'((1 << W) - 1));
+      wait_lane_cycles(n, 3);
+      lane_write(n, WP_ENABLE, 32'(all_on));
     end
-    #(300.0);
-
-    // settings written while enabled wait for a disable and enable
-    hits_before = hits_seen[0];
-    lane_write(0, WP_VALUE_LO, $urandom());
-    lane_write(0, WP_SELECT, 32'd9);
+    counts = watch_hits;
     #(200.0);
-    lane_write(0, WP_ENABLE, 32'((1 << W) - 2));
-    wait_lane_cycles(0, 3);
-    lane_write(0, WP_ENABLE, 32'((1 << W) - 1));
-    #(200.0);
-    if (hits_seen[0] == hits_before) begin
-      miss("lane 0 raised no hit after the settings changed");
+    for (int n = 0; n < LANES; n++) begin
+      check_watch_hits(n, counts[n], "after its settings changed");
     end
 
-    // a zero tap hits before the lane reset and never after it
-    tap_style[2] = TAP_HOLD;
+    // every watchpoint of lane 0 on every word
+    for (int w = 0; w < W; w++) begin
+      lane_write(0, WP_MASK_LO + 8'(32 * w), 32'hFFFF_FFFF);
+      lane_write(0, WP_MASK_HI + 8'(32 * w), 32'hFFFF_FFFF);
+    end
+    for (int step = 1; step < TAP_WORDS; step++) begin
+      lane_write(0, WP_ENABLE, 32'h0);
+      for (int w = 0; w < W; w++) begin
+        lane_write(0, WP_SELECT + 8'(32 * w), 32'((4 * w + step) % TAP_WORDS));
+      end
+      lane_write(0, WP_ENABLE, 32'(all_on));
+      counts[0] = watch_hits[0];
+      wait_lane_cycles(0, 40);
+      check_watch_hits(0, counts[0], $sformatf("on select step %0d", step));
+    end
+
+    // a zero tap hits before the lane reset and never after it, and the reset clears the settings
+    tap_style[0] = TAP_HOLD;
     for (int j = 0; j < TAP_WORDS; j++) begin
-      tap_words[2][j] = 64'h0;
+      tap_words[0][j] = 64'h0;
     end
-    lane_write(2, WP_ENABLE, 32'h0);
-    watch_write(2, 2 % W, 0, 64'h0, 64'hFFFF_FFFF_FFFF_FFFF);
-    lane_write(2, WP_ENABLE, 32'(1 << (2 % W)));
-    hits_before = hits_seen[2];
+    lane_write(0, WP_ENABLE, 32'h0);
+    watch_write(0, 0, 0, 64'h0, 64'hFFFF_FFFF_FFFF_FFFF);
+    lane_write(0, WP_ENABLE, 32'h1);
+    hits_before = hits_seen[0];
     #(100.0);
-    if (hits_seen[2] == hits_before) begin
-      miss("lane 2 raised no hit on a zero tap");
+    if (hits_seen[0] == hits_before) begin
+      miss("lane 0 raised no hit on a zero tap");
     end
-    lane_reset_assert(2);
-    wait_lane_cycles(2, 8);
-    lane_reset_release(2);
+    lane_reset_assert(0);
+    wait_lane_cycles(0, 8);
+    lane_reset_release(0);
     #(300.0);
+    reg_check(12'h100 + 12'(WP_ENABLE), 32'h0);
+    for (int w = 0; w < W; w++) begin
+      reg_check(12'h100 + 12'(WP_SELECT) + 12'(32 * w + 4 * (w % 5)), 32'h0);
+    end
   endtask
 
   task automatic run_apb();
@@ -1440,6 +1520,7 @@ module sce_tb;
     if (drain > 208) begin
       miss($sformatf("DRAIN_MAX is %0d under backpressure", drain));
     end
+    check_buffers_free("after the stalls");
     for (int n = 0; n < LANES; n++) begin
       check_lane_counts(n, 1'b1);
     end
@@ -1505,9 +1586,32 @@ module sce_tb;
     end
     stop_strobes();
     wait_quiet(800.0, 4000.0);
+    check_buffers_free("after the uneven strobes");
     for (int n = 0; n < LANES; n++) begin
       check_lane_counts(n, 1'b1);
     end
+
+    // The timeout of a lane that is ready again while a snapshot drains starts only when the
+    // drain ends. Lane 2 is ready early in the drain of the eight-lane snapshot and lane 5
+    // about 50 cycles after the drain, inside the timeout of 100, so the next snapshot holds
+    // both. Its strobe at 310 ns sits inside the 250 to 375 ns in which only a timeout started
+    // at the end of the drain gives that result.
+    reg_write(SWEEP_TIMEOUT, 32'd100);
+    start_count = snapshots_done;
+    expect_loaded = 8'hFF;
+    strobe_time = $realtime;
+    strobe_lanes(8'hFF);
+    #(60.0);
+    strobe_lanes(8'h04);
+    #(60.0);
+    strobe_lanes(8'h04);
+    #(strobe_time + 310.0 - $realtime);
+    strobe_lanes(8'h20);
+    wait_snapshots(start_count + 1, 3000.0, "before the late lane");
+    expect_loaded = 8'h24;
+    wait_snapshots(start_count + 2, 3000.0, "with the late lane");
+    expect_loaded = -1;
+    wait_quiet(300.0, 3000.0);
   endtask
 
   task automatic after_lane_reset(int n);
@@ -1562,7 +1666,7 @@ module sce_tb;
             end
           end
           begin
-            #(APB_PERIOD * 3.0);
+            #(apb_period * 3.0);
             lane_reset_assert(n);
           end
         join
@@ -1605,6 +1709,7 @@ module sce_tb;
     strobe_lanes(8'hFF);
     wait_snapshots(snapshots_done + 1, 3000.0, "after the transfer resets");
     wait_quiet(300.0, 3000.0);
+    check_buffers_free("after the lane resets");
     for (int n = 0; n < LANES; n++) begin
       if (delivered_count[n] == 0) begin
         miss($sformatf("lane %0d was never delivered", n));
@@ -1639,7 +1744,7 @@ module sce_tb;
             end
           end
           begin
-            #(APB_PERIOD * 1.5);
+            #(apb_period * 1.5);
             swp_reset_assert();
           end
         join
@@ -1691,6 +1796,23 @@ module sce_tb;
     reg_write(SWEEP_TIMEOUT, 32'd64);
     wait_quiet(600.0, 4000.0);
     reg_check(SNAPSHOT_COUNT, 32'(snapshots_in_epoch));
+    check_buffers_free("after the sweep resets");
+
+    // a reset while idle after an odd number of snapshots, so the next buffer must restart at 0
+    while (snapshots_in_epoch % 2 == 0) begin
+      strobe_lanes(8'hFF);
+      wait_snapshots(snapshots_done + 1, 3000.0, "before the idle reset");
+      wait_quiet(300.0, 3000.0);
+    end
+    swp_reset_assert();
+    repeat (4) @(posedge swp_clk);
+    swp_reset_release();
+    wait_bucket_clear();
+    configure(8'hFF, 16'd64);
+    strobe_lanes(8'hFF);
+    wait_snapshots(snapshots_done + 1, 3000.0, "after the idle reset");
+    wait_quiet(300.0, 3000.0);
+    check_buffers_free("after an idle sweep reset");
   endtask
 
   task automatic run_other_resets();
@@ -1720,7 +1842,7 @@ module sce_tb;
         @(posedge apb_clk);
         #(4.0);
         apb_rst_n = 1'b0;
-        #(3 * APB_PERIOD);
+        #(3 * apb_period);
         @(posedge apb_clk);
         #(1.0);
         apb_rst_n = 1'b1;
@@ -1780,6 +1902,10 @@ module sce_tb;
       wp_busy[n] = 0;
       wp_holdoff[n] = 0;
       hits_seen[n] = 0;
+      for (int w = 0; w < W; w++) begin
+        watch_hits[n][w] = 0;
+        near_bit[n][w] = 0;
+      end
       last_epoch[n] = 1;
       last_swp_epoch[n] = 0;
       last_captures[n] = 0;
