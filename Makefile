@@ -201,10 +201,10 @@ ci-early: ci-early-lane ci-early-top
 
 # the testbench on the RTL, with mutants, at both levels
 ci-function-lane:
-	signoff run signoff/sce_lane.toml --only lock,design,bench,mutants --out $(BUILD)/ci/function_lane
+	signoff run signoff/sce_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function_lane
 
 ci-function-top:
-	signoff run signoff/sce_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/function_top
+	signoff run signoff/sce_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function_top
 
 # the lane's netlist at global placement, scan flops in, against its RTL
 ci-equivalence: ci-lane
