@@ -8,7 +8,7 @@ EQ_CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(wildcard $(SYN_LIB_DIR)/asap7sc7p5t_
 LANE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/sce_lane.json"))["files"]))')
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth eqcheck-lane
+.PHONY: synth equivalence-lane
 
 synth: $(SYN_DIR)/sce_lane/synth.v $(SYN_DIR)/sce_top/synth.v
 
@@ -26,7 +26,7 @@ $(SYN_DIR)/sce_top/synth.v: tools/synth.tcl design.json constraints/sce_top.func
 EQ_LANE_NETLIST ?= $(SYN_DIR)/sce_lane/synth.v
 EQ_LANE_DIR = $(realpath $(SYN_DIR))/eq_sce_lane
 
-eqcheck-lane: $(EQ_LANE_NETLIST) $(SYN_DIR)/sce_lane/synth.v tools/eqcheck_lane.yaml.in
+equivalence-lane: $(EQ_LANE_NETLIST) $(SYN_DIR)/sce_lane/synth.v tools/eqcheck_lane.yaml.in
 	rm -rf $(EQ_LANE_DIR)
 	mkdir -p $(EQ_LANE_DIR)/in
 	cp -r $(SYN_DIR)/sce_lane/stages $(EQ_LANE_DIR)/in/stages
