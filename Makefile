@@ -13,7 +13,7 @@ PICTURE_WIDTH := 600
 
 # $(call run_gds,DEF,GDS,LOG)
 run_gds = @mkdir -p $(dir $(3)) && echo "gds: $(2)" && \
-	klayout -zz -r flow/gds.py -rd def=$(1) -rd gds=$(2) -rd platform=$(FLOW_HOME)/platforms/asap7 > $(3) 2>&1 || { tail -n 40 $(3); exit 1; }
+	klayout -zz -r flow/gds.py -rd def_file=$(1) -rd gds_file=$(2) -rd platform=$(FLOW_HOME)/platforms/asap7 > $(3) 2>&1 || { tail -n 40 $(3); exit 1; }
 
 include tools/synth.mk
 include tools/pnr.mk
@@ -22,7 +22,7 @@ include scripts/checks.mk
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
-.PHONY: all lane lane-floorplan lane-place lane-clock lane-route lane-final lane-views top-floorplan top-place \
+.PHONY: all lane lane-floorplan lane-place lane-clock lane-route lane-final lane-views lane-reports top-floorplan top-place \
 	reports pictures ci ci-lane ci-early ci-early-lane ci-early-top ci-function-lane ci-function-top ci-equivalence check-floorplan test-check-floorplan clean-layout FORCE
 
 all: top-place reports pictures check-floorplan
@@ -65,9 +65,10 @@ $(eval $(call inputs,$(LANE)/4_detail_place,$(LANE)/$(LANE_PLACED).odb $(LANE_CO
 $(eval $(call inputs,$(LANE)/5_clock_tree,$(LANE)/4_detail_place.odb $(LANE_ALL_CONSTRAINTS) $(LANE_SETTINGS) flow/clock_tree.tcl))
 $(eval $(call inputs,$(LANE)/5_global_route,$(LANE)/5_clock_tree.odb $(LANE_ALL_CONSTRAINTS) $(LANE_SETTINGS) flow/global_route.tcl))
 $(eval $(call inputs,$(LANE)/5_detail_route,$(LANE)/5_global_route.odb $(LANE_ALL_CONSTRAINTS) $(LANE_SETTINGS) flow/detail_route.tcl))
-$(eval $(call inputs,$(LANE)/6_final,$(LANE)/5_detail_route.odb $(LANE_SETTINGS) flow/final.tcl))
+$(eval $(call inputs,$(LANE)/5_eco,$(LANE)/5_detail_route.odb $(LANE_ALL_CONSTRAINTS) $(LANE_SETTINGS) flow/eco.tcl))
+$(eval $(call inputs,$(LANE)/6_final,$(LANE)/5_eco.odb $(LANE_ALL_CONSTRAINTS) $(LANE_SETTINGS) flow/final.tcl))
 $(eval $(call inputs,$(LANE)/6_final_gds,$(LANE)/6_final.def flow/gds.py))
-$(eval $(call inputs,$(LANE)/views,$(LANE)/6_final.odb $(LANE_CONSTRAINTS) $(LANE_SETTINGS) flow/lane/views.tcl))
+$(eval $(call inputs,$(LANE)/views,$(LANE)/6_final.odb $(LANE)/6_final.spef $(LANE_CONSTRAINTS) $(LANE_SETTINGS) flow/lane/views.tcl))
 
 $(LANE)/1_floorplan.odb $(LANE)/1_floorplan.def &: $(LANE)/1_floorplan.sum
 	$(call run_layout,$(LANE_ENV),flow/lane/floorplan.tcl,$(LANE)/logs/1_floorplan.log)
@@ -93,7 +94,10 @@ $(LANE)/5_global_route.odb $(LANE)/5_global_route.def &: $(LANE)/5_global_route.
 $(LANE)/5_detail_route.odb $(LANE)/5_detail_route.def &: $(LANE)/5_detail_route.sum
 	$(call run_layout,$(LANE_ENV),flow/detail_route.tcl,$(LANE)/logs/5_detail_route.log)
 
-$(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.v $(LANE)/6_final.sdc &: $(LANE)/6_final.sum
+$(LANE)/5_eco.odb $(LANE)/5_eco.def &: $(LANE)/5_eco.sum
+	$(call run_layout,$(LANE_ENV),flow/eco.tcl,$(LANE)/logs/5_eco.log)
+
+$(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.v $(LANE)/6_final.spef &: $(LANE)/6_final.sum
 	$(call run_layout,$(LANE_ENV),flow/final.tcl,$(LANE)/logs/6_final.log)
 
 $(LANE)/6_final.gds: $(LANE)/6_final_gds.sum
@@ -146,8 +150,23 @@ top-place: $(TOP)/4_detail_place.odb
 $(eval $(call inputs,$(LANE)/reports/4_detail_place,$(LANE)/4_detail_place.odb $(LANE_CONSTRAINTS) $(LANE_SETTINGS) flow/report.tcl))
 $(eval $(call inputs,$(TOP)/reports/4_detail_place,$(TOP)/4_detail_place.odb $(TOP_CONSTRAINTS) $(TOP_SETTINGS) flow/report.tcl))
 
+$(eval $(call inputs,$(LANE)/reports/5_clock_tree,$(LANE)/5_clock_tree.odb $(LANE_ALL_CONSTRAINTS) $(LANE_SETTINGS) flow/report.tcl))
+$(eval $(call inputs,$(LANE)/reports/5_global_route,$(LANE)/5_global_route.odb $(LANE_ALL_CONSTRAINTS) $(LANE_SETTINGS) flow/report.tcl))
+$(eval $(call inputs,$(LANE)/reports/6_final,$(LANE)/6_final.odb $(LANE)/6_final.spef $(LANE_ALL_CONSTRAINTS) $(LANE_SETTINGS) flow/report.tcl))
+
 $(LANE)/reports/4_detail_place.txt: $(LANE)/reports/4_detail_place.sum
 	$(call run_layout,$(LANE_ENV) STAGE=4_detail_place,flow/report.tcl,$@)
+
+$(LANE)/reports/5_clock_tree.txt: $(LANE)/reports/5_clock_tree.sum
+	$(call run_layout,$(LANE_ENV) STAGE=5_clock_tree,flow/report.tcl,$@)
+
+$(LANE)/reports/5_global_route.txt: $(LANE)/reports/5_global_route.sum
+	$(call run_layout,$(LANE_ENV) STAGE=5_global_route PARASITICS=global_route,flow/report.tcl,$@)
+
+$(LANE)/reports/6_final.txt: $(LANE)/reports/6_final.sum
+	$(call run_layout,$(LANE_ENV) STAGE=6_final PARASITICS=extracted,flow/report.tcl,$@)
+
+lane-reports: $(LANE)/reports/5_clock_tree.txt $(LANE)/reports/5_global_route.txt $(LANE)/reports/6_final.txt
 
 $(TOP)/reports/4_detail_place.txt: $(TOP)/reports/4_detail_place.sum
 	$(call run_layout,$(TOP_ENV) STAGE=4_detail_place,flow/report.tcl,$@)
@@ -161,7 +180,10 @@ runs/images/sce_lane_placed.png: $(LANE)/4_detail_place.def flow/picture.tcl
 runs/images/sce_top_placed.png: $(TOP)/4_detail_place.def flow/picture.tcl
 	$(call run_picture,$(TOP_ENV) STAGE=4_detail_place PICTURE=$(CURDIR)/$@ PICTURE_WIDTH=$(PICTURE_WIDTH),flow/picture.tcl,$(TOP)/logs/picture.log)
 
-pictures: runs/images/sce_lane_placed.png runs/images/sce_top_placed.png
+runs/images/sce_lane_routed.png: $(LANE)/6_final.def flow/picture.tcl
+	$(call run_picture,$(LANE_ENV) STAGE=6_final PICTURE=$(CURDIR)/$@ PICTURE_WIDTH=$(PICTURE_WIDTH),flow/picture.tcl,$(LANE)/logs/picture_routed.log)
+
+pictures: runs/images/sce_lane_placed.png runs/images/sce_lane_routed.png runs/images/sce_top_placed.png
 
 # floorplan and scan targets
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py
@@ -180,19 +202,19 @@ test-check-floorplan:
 		{ cat $(LANE)/check_floorplan_bad.log; echo "check_floorplan failed for another reason"; exit 1; }
 	@echo "check_floorplan: bad case refused as expected"
 
-# CI: the lane through global placement, with its checks
-$(eval $(call inputs,$(LANE)/reports/ci,$(LANE)/3_global_place.odb $(LANE_CONSTRAINTS) $(LANE_SETTINGS) flow/checks.tcl))
+# CI: the lane through global placement and the scan stitch, with its checks
+$(eval $(call inputs,$(LANE)/reports/ci,$(LANE)/$(LANE_PLACED).odb $(LANE_CONSTRAINTS) $(LANE_SETTINGS) flow/checks.tcl))
 
 $(LANE)/reports/ci.txt: $(LANE)/reports/ci.sum
-	$(call run_layout,$(LANE_ENV) STAGE=3_global_place,flow/checks.tcl,$(LANE)/logs/checks.log)
+	$(call run_layout,$(LANE_ENV) STAGE=$(LANE_PLACED),flow/checks.tcl,$(LANE)/logs/checks.log)
 	cp $(LANE)/logs/checks.log $@
 
-ci-lane: $(LANE)/reports/ci.txt $(LANE)/3_global_place.def $(LANE)/3_global_place.v
-	$(CHECK_FLOORPLAN) --level lane $(LANE)/3_global_place.def
+ci-lane: $(LANE)/reports/ci.txt $(LANE)/$(LANE_PLACED).def $(LANE)/$(LANE_PLACED).v
+	$(CHECK_FLOORPLAN) --level lane $(LANE)/$(LANE_PLACED).def
 
 # constraints and taps of every level before routing
-ci-early-lane: $(LANE)/3_global_place.def
-	signoff run signoff/sce_lane.toml --early $(LANE)/3_global_place.def
+ci-early-lane: $(LANE)/$(LANE_PLACED).def
+	signoff run signoff/sce_lane.toml --early $(LANE)/$(LANE_PLACED).def
 
 ci-early-top: $(TOP_NETLIST)
 	signoff run signoff/sce_top.toml --early $(TOP_NETLIST)
@@ -208,7 +230,7 @@ ci-function-top:
 
 # the lane's netlist at global placement, scan flops in, against its RTL
 ci-equivalence: ci-lane
-	$(MAKE) eqcheck-lane EQ_LANE_NETLIST=$(LANE)/3_global_place.v
+	$(MAKE) equivalence-lane EQ_LANE_NETLIST=$(LANE)/$(LANE_PLACED).v
 
 ci: ci-function-lane ci-function-top ci-lane ci-equivalence test-check-floorplan ci-early
 

@@ -49,3 +49,98 @@ proc read_cells {corner} {
 proc set_threads {} {
   set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 }
+
+# modes and corners
+# Each mode's constraints are read once for every corner, as a mode of their
+# own, so that every scene is timed as sign-off times it in a session of its
+# own. The mode is named by the constraint file (sce_lane.shift.sdc is shift).
+set scene_corners {slow typical fast}
+
+proc mode_files {} {
+  set files {}
+  foreach file $::env(SDC_FILES) {
+    dict set files [lindex [split [file tail $file] .] end-1] $file
+  }
+  return $files
+}
+
+proc read_corners {corners} {
+  global tech_lef cell_lefs block_lefs
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $block_lefs] {
+    read_lef $lef
+  }
+  set done {}
+  foreach corner $corners {
+    foreach lib [concat [cell_libs $corner] [block_libs $corner]] {
+      if {$lib ni $done} {
+        read_liberty $lib
+        lappend done $lib
+      }
+    }
+  }
+}
+
+proc read_modes {corners} {
+  foreach corner $corners {
+    set ::env(SIGNOFF_ROLE) $corner
+    dict for {mode file} [mode_files] {
+      set ::reading_scene ${mode}_$corner
+      read_sdc -mode ${mode}_$corner $file
+    }
+  }
+  set_mode [lindex [dict keys [mode_files]] 0]_[lindex $corners 0]
+}
+
+# The scenes are made before any constraints are read. Until then the timer
+# has one scene with the last corner read, and a mean clock arrival taken
+# from the constraints would come from that corner.
+proc define_scenes {corners} {
+  foreach corner $corners {
+    foreach mode [dict keys [mode_files]] {
+      set_mode ${mode}_$corner
+      define_scene ${mode}_$corner -mode ${mode}_$corner \
+        -liberty [concat [cell_libs $corner] [block_libs $corner]]
+    }
+  }
+  read_modes $corners
+}
+
+# The sign-off helper that the constraints load measures the clock arrival
+# over every scene in the session, and would then pick other reference pins
+# and means than sign-off does with one scene loaded. After each load its
+# measurement is narrowed to the scene whose constraints are being read.
+proc point_helper_at_scene {command code result op} {
+  if {[file tail [lindex $command end]] ne "sdc.tcl" || [info commands ::clock_arrival::sinks] eq ""} {
+    return
+  }
+  catch {rename ::clock_arrival::sinks_of_every_scene {}}
+  rename ::clock_arrival::sinks ::clock_arrival::sinks_of_every_scene
+  proc ::clock_arrival::sinks {clock} {
+    set found [::clock_arrival::sinks_of_every_scene $clock]
+    if {[info exists ::reading_scene] && [dict exists $found $::reading_scene]} {
+      return [dict create $::reading_scene [dict get $found $::reading_scene]]
+    }
+    return $found
+  }
+}
+trace add execution source leave point_helper_at_scene
+
+# stage defaults, which a level's settings may override
+set port_buffer BUFx2_ASAP7_75t_R
+set clock_port_names {}
+set clock_root_ports {}
+set cts_buffers {BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set cts_root_buffer BUFx16f_ASAP7_75t_R
+set cts_cluster_size 32
+set cts_max_slew 60
+set cts_max_skew 40
+set setup_margin 0
+set hold_margin 10
+set hold_buffer_percent 20
+set hold_delay_cells {}
+set signal_layers M2-M6
+set clock_layers M4-M6
+set route_layer_adjustments {M2-M6 0.25}
+set eco_hold_margin 5
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -8,7 +8,7 @@ the slow corner (SS, 0.63 V, 100 C) after ``estimate_parasitics
 setup uncertainty, from the functional constraints. Slack is in ps.
 Utilization follows the plan: cells and taps over the core in the lane, and
 top cells, taps and SRAMs over the core less the lane footprints at the top.
-No run has been routed, so there is no routing overflow or DRC count yet.
+Routed runs have a table of their own below.
 Figures that involve the SRAMs rest on their typical-only views and are
 estimates. Synthesis is recorded in :doc:`synthesis`.
 
@@ -99,6 +99,86 @@ arrival), which is still ideal at 0 ps. The swp_clk miss is ``rb_start``
 with its -70 ps input delay. Both are left to the clock tree and hold
 repair. Cell counts include the taps (about 1,000 in
 the lane and 5,000 at the top).
+
+Routed runs of the lane continue from P6's outline with the scan chains
+stitched, and are timed in both modes at all three corners. Slack is in ps:
+setup WNS / TNS and hold WNS over all clocks, from sign-off (extracted
+parasitics, 5% derates) where it was run and from the flow's global route
+estimate otherwise. Overflow is the global router's, in tracks over the
+adjusted capacity, and DRC is the detailed router's count. Cell area and
+cells leave out fill and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS / TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cell area (um2)
+     - cells
+     - hold buffers
+     - record
+   * - C1
+     - clock tree
+     - not judged
+     - -107 (taps, SS), -90 after repair
+     -
+     -
+     -
+     -
+     - 4,388, stopped at the limit
+     - :doc:`clock_tree_lane`
+   * - C2
+     - clock tree
+     - not judged
+     - +39 at the taps (SS)
+     -
+     -
+     -
+     -
+     -
+     - :doc:`clock_tree_lane`
+   * - R1
+     - GDS, sign-off timing
+     - met / 0
+     - -11 (shift, SS, 3 endpoints)
+     - 842
+     - 0
+     - 4,296
+     - 25,790
+     - 6.56%
+     - :doc:`route_lane`
+   * - R2
+     - GDS, sign-off timing
+     - +9.5 / 0
+     - +11.7
+     - 27
+     - 0
+     - 4,325
+     - 26,532
+     - 8.02%
+     - :doc:`route_lane`
+   * - R3
+     - GDS, views, whole sign-off
+     - +6.6 / 0
+     - +9.7
+     - 27
+     - 0
+     - 4,326
+     - 26,224
+     - 7.68%
+     - :doc:`route_lane`
+
+R3 is the current lane. In its whole sign-off run every check met its
+limits, and the verdict is FAIL only because 22 rows of the pending list
+(``sce_*``) no longer match a failure of the lane and because
+``runs/signoff.csv`` has no row yet. Its figures: lane_clk mean arrival 272
+ps at SS (150 ps at FF), swp_clk 188 ps, clock slew 43.8 ps at TT, SLVT
+2.04% of cells, 0 DRC markers beyond the stock classes, IR drop 0.25%,
+power 4.03 mW.
 
 The checks that CI runs at the lane's global placement are recorded in
 :doc:`ci_lane_checks`.

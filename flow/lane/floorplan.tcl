@@ -26,8 +26,9 @@ dict for {layer pitch} $cluster_slot_pitch {
 }
 set pin_width [expr {$pin_count / $pins_per_um + 2 * $pin_margin}]
 
-# The core is sized for the cells as they will be placed, with every flop at
-# the size of the scan flop that replaces it and 1% for taps.
+# The outline is frozen in the settings. The cells are still summed at the
+# size of the scan flops that replace them, so that a netlist that has
+# outgrown the outline shows in the log.
 set cell_area 0.0
 set db [ord::get_db]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -38,22 +39,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_area [expr {1.01 * $cell_area / $lane_utilization}]
-
-# The height is the least that gives the core that area while the top keeps
-# its aspect ratio, (4 lanes + compressor) = aspect x (2 lanes + spine). The
-# width then follows from the area, and never falls below the pin width.
-for {set steps 2} {1} {incr steps} {
-  set lane_height [expr {$steps * $height_step}]
-  set aspect_width [expr {($top_aspect * (2 * $lane_height + $spine_height) - $compressor_width) / 4}]
-  if {($aspect_width - 2 * $core_margin) * ($lane_height - 2 * $core_margin) >= $core_area} {
-    break
-  }
+set core_area [expr {($lane_width - 2 * $core_margin) * ($lane_height - 2 * $core_margin)}]
+if {$pin_width > $lane_width} {
+  error [format "outline: the cluster pins need %.3f um of the %.3f um edge" $pin_width $lane_width]
 }
-set lane_width [expr {max($pin_width, $core_area / ($lane_height - 2 * $core_margin) + 2 * $core_margin)}]
-set lane_width [format %.3f [expr {ceil($lane_width / $width_step - 1e-6) * $width_step}]]
-set lane_height [format %.3f $lane_height]
-puts [format "outline: cells %.0f um2, lane %.3f x %.3f um" $cell_area $lane_width $lane_height]
+puts [format "outline: cells %.0f um2, lane %.3f x %.3f um, %.1f%% of the core with taps" \
+  $cell_area $lane_width $lane_height [expr {101.0 * $cell_area / $core_area}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $lane_width $lane_height] \

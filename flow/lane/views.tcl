@@ -12,9 +12,10 @@ read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
 # The constraints leave the driving cell out under TIMING_VIEWS, because a
 # timing model would count its delay into every arc.
 set ::env(TIMING_VIEWS) 1
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/$::env(STAGE).spef
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/sce_lane.lef

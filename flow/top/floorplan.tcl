@@ -96,15 +96,20 @@ set regfile_height [expr {double([$regfile getHeight]) / $dbu}]
 set buffer_width [expr {double([$buffer getWidth]) / $dbu}]
 set buffer_height [expr {double([$buffer getHeight]) / $dbu}]
 set compressor_x [expr {4 * $lane_width}]
-set channel [expr {($compressor_width - 5 * $regfile_width - 2 * $buffer_width) / 4}]
-set channel [expr {floor($channel / 0.054) * 0.054}]
+# The first channel is the mouth through which every wire between the spine
+# and the macros turns north or south, so it takes what the three pin
+# channels between the macro pairs leave.
+set channel $pair_channel_width
+set first_channel [expr {$compressor_width - 5 * $regfile_width - 2 * $buffer_width - 3 * $channel}]
+set first_channel [expr {floor($first_channel / 0.054) * 0.054}]
+puts [format "compressor channels: first %.3f um, pairs %.3f um" $first_channel $channel]
 # Column bottoms sit on a 2.16 um step, which puts row edges and the M4
 # pins on their grids. Columns are centred on the die so that both ends of
 # every channel have 15 um of rows, above the 14 um that gets a tap.
 set column_bottom [expr {floor(($die_height - 4 * $regfile_height) / 2 / 2.16) * 2.16}]
 set buffer_bottom [expr {floor(($die_height - $buffer_height) / 2 / 2.16) * 2.16}]
 
-set x [expr {$compressor_x + $channel}]
+set x [expr {$compressor_x + $first_channel}]
 foreach {column orientation} {bucket R0 history_0 MY history_1 R0 history_2 MY history_3 R0} {
   dict for {bank inst} [dict get $regfile_columns $column] {
     place_macro -macro_name [$inst getName] -orientation $orientation -exact \

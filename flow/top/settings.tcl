@@ -9,5 +9,47 @@ proc block_libs {corner} {
 # and the macro channels, so the density is kept near the spine's own.
 set place_density 0.55
 
+# floorplan
+# Each pin channel between facing macro columns is 96 M5 tracks wide.
+set pair_channel_width 5.184
+
 # resizing
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set port_buffer BUFx2_ASAP7_75t_R
+set clock_port_names {swp_clk xbar_clk apb_clk scan_clk}
+
+# clock tree
+set cts_buffers {BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+set cts_root_buffer BUFx16f_ASAP7_75t_R
+set cts_max_skew 50
+
+# The SRAM clock gates hang on a branch of their own, built from the clock
+# root after the main tree. The macros need 50 ps of hold at every corner
+# from a typical-only view, so their clock pins must lead the registers that
+# drive them by at least this much at the slow corner (ps).
+set sram_clock_lead 50
+set sram_clock_margin 10
+set cts_delay_buffer BUFx4f_ASAP7_75t_R
+
+# repair after the tree
+set setup_margin 10
+set hold_margin 10
+
+# routing
+# Signals take M2 to M7 and clocks M4 to M7. M8 and M9 carry only the grid.
+# The platform's 0.25 left 14 tracks of overflow in the pin channels of the
+# history columns, and 0.15 up to 3. With 0.10 above M2 there was none.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set route_layer_adjustments {M2 0.15 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
+# a route that has not closed in an hour will not close by running on
+set route_time_limit 3600
+
+# fill
+# Plain fillers only, because decap cells placed after routing can break
+# spacing to the wires. Each threshold has its own, since a row between
+# cells of one threshold must keep its implant.
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -1,0 +1,164 @@
+source $::env(FLOW_DIR)/platform.tcl
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/measure.tcl
+set_threads
+
+read_cells slow
+read_db $::env(RESULTS_DIR)/4_scan_place.odb
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set lane_latency [lane_clock_latency $::env(LANE_VIEWS)/sce_lane_slow.lib swp_clk]
+puts [format "lane swp_clk latency from its model: %.1f ps" $lane_latency]
+
+# clock roots
+# Each top clock enters through its test clock mux near the west edge. The
+# tree starts at the mux output. The lane_clk ports sit right over their
+# lane pins, with no row in between, so they get no tree at this level.
+set root_nets {}
+foreach port {swp_clk xbar_clk apb_clk} {
+  set muxes [lsort -unique [lmap iterm [[[$block findBTerm $port] getNet] getITerms] {[$iterm getInst] getName}]]
+  if {[llength $muxes] != 1} {
+    error "clock roots: $port feeds {$muxes}, expected one clock mux"
+  }
+  set mux [$block findInst [lindex $muxes 0]]
+  set output [lindex [lmap iterm [$mux getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    $iterm getNet
+  }] 0]
+  dict set root_nets $port $output
+  puts "clock root $port: [$output getName] from [$mux getName] ([[$mux getMaster] getName])"
+}
+set swp_root [dict get $root_nets swp_clk]
+
+# sram clock gates
+# Every macro clock pin is driven by its own clock gate. The gates come off
+# the swp_clk net before the tree, so that the tree builder does not balance
+# the macros against the registers, and go onto a branch of their own below.
+set sram_branch [odb::dbNet_create $block swp_clk_sram]
+set sram_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set drives_macro 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set drives_macro 1
+    }
+  }
+  if {!$drives_macro} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {[[$clock_pin getNet] getId] != [$swp_root getId]} {
+    error "sram clock gates: [$inst getName] is clocked from [[$clock_pin getNet] getName]"
+  }
+  $clock_pin disconnect
+  $clock_pin connect $sram_branch
+  lappend sram_gates $inst
+}
+puts "sram clock gates: [llength $sram_gates] moved to [$sram_branch getName]"
+if {[llength $sram_gates] != 42} {
+  error "sram clock gates: [llength $sram_gates] found, expected 42 (two for each register file, one for each capture buffer)"
+}
+
+# main tree
+# Clock wires are priced as M5, where the tree is routed. The platform's
+# average clock wire is nearly three times as resistive.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [lmap net [dict values $root_nets] {$net getName}] \
+  -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+
+# sram branch
+# The branch starts at the mux output with a buffer of its own and is then
+# built as a tree of its own, which leaves the main tree as it stands.
+set mux_output [lindex [lmap iterm [$swp_root getITerms] {
+  if {![$iterm isOutputSignal]} continue
+  set iterm
+}] 0]
+set branch_buffer [odb::dbInst_create $block [$db findMaster $cts_root_buffer] clkbuf_swp_clk_sram]
+[$branch_buffer findITerm A] connect $swp_root
+[$branch_buffer findITerm Y] connect $sram_branch
+lassign [[$mux_output getInst] getLocation] x y
+$branch_buffer setLocation $x $y
+$branch_buffer setPlacementStatus PLACED
+clock_tree_synthesis -clk_nets [$sram_branch getName] -buf_list $cts_buffers
+
+set_propagated_clock [all_clocks]
+
+# sram clock lead
+# The lead of each macro is its clock pins' arrival against the earliest
+# register that drives one of its inputs.
+proc least_sram_lead {verbose} {
+  estimate_parasitics -placement
+  set leads {}
+  foreach macro [get_cells -filter "ref_name =~ fake*"] {
+    set name [get_full_name $macro]
+    set clock_pins [get_pins -of_objects $macro -filter "is_clock == 1"]
+    set macro_clock [tcl::mathfunc::max {*}[lmap pin $clock_pins {clock_arrival $pin}]]
+    set inputs [get_pins -of_objects $macro -filter "direction == input && is_clock == 0"]
+    set register_times {}
+    foreach driver [get_cells -quiet [get_fanin -to $inputs -startpoints_only -only_cells]] {
+      set pin [get_pins -quiet [get_full_name $driver]/CLK]
+      if {[llength $pin] == 1 && [regexp {^SDF|^DFF} [get_property $driver ref_name]]} {
+        lappend register_times [clock_arrival $pin]
+      }
+    }
+    if {[llength $register_times] == 0} {
+      error "sram clock lead: no register drives $name"
+    }
+    set lead [expr {[tcl::mathfunc::min {*}$register_times] - $macro_clock}]
+    lappend leads $lead
+    if {$verbose} {
+      puts [format "sram clock lead %-60s clock %6.1f registers %6.1f lead %6.1f" \
+        $name $macro_clock [tcl::mathfunc::min {*}$register_times] $lead]
+    }
+  }
+  list [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]
+}
+
+# While the lanes' models carry no latency of their own, nothing holds the
+# registers back, and the branch alone cannot reach the far end of the
+# compressor early enough. The main tree is then delayed at its root, one
+# buffer at a time, until the lead is met. A lane model with its own tree
+# latency holds the registers back by itself and needs none.
+set delay_master [$db findMaster $cts_delay_buffer]
+set delay_buffers 0
+lassign [least_sram_lead 0] worst_lead
+while {$worst_lead < $sram_clock_lead + $sram_clock_margin} {
+  if {$delay_buffers == 8} {
+    error "sram clock lead: [format %.1f $worst_lead] ps after $delay_buffers delay buffers"
+  }
+  set main_net [odb::dbNet_create $block swp_clk_main_$delay_buffers]
+  foreach iterm [$swp_root getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clkbuf_swp_clk_sram"} {
+      $iterm disconnect
+      $iterm connect $main_net
+    }
+  }
+  set delay [odb::dbInst_create $block $delay_master clkbuf_swp_clk_delay_$delay_buffers]
+  [$delay findITerm A] connect $swp_root
+  [$delay findITerm Y] connect $main_net
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  incr delay_buffers
+  lassign [least_sram_lead 0] worst_lead
+  puts [format "sram clock lead: %.1f ps with %d delay buffers" $worst_lead $delay_buffers]
+}
+
+lassign [least_sram_lead 1] worst_lead best_lead
+puts [format "sram clock lead: least %.1f ps, most %.1f ps, target %d ps, %d delay buffers" \
+  $worst_lead $best_lead $sram_clock_lead $delay_buffers]
+
+report_clock_tree {swp_clk xbar_clk apb_clk} $lane_latency
+
+detailed_placement
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/5_1_clock_tree.odb
+write_def $::env(RESULTS_DIR)/5_1_clock_tree.def
