@@ -22,7 +22,7 @@ include scripts/checks.mk
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
-.PHONY: all lane lane-floorplan lane-place lane-clock lane-route lane-final lane-views lane-reports top-floorplan top-place \
+.PHONY: all signoff lane-signoff lane lane-floorplan lane-place lane-clock lane-route lane-final lane-views lane-reports top-floorplan top-place \
 	reports pictures ci ci-lane ci-early ci-early-lane ci-early-top ci-function-lane ci-function-top ci-equivalence check-floorplan test-check-floorplan clean-layout FORCE
 
 all: top-place reports pictures check-floorplan
@@ -116,6 +116,10 @@ lane-route: $(LANE)/5_detail_route.odb
 lane-final: $(LANE)/6_final.odb $(LANE)/6_final.gds
 lane-views: $(LANE)/sce_lane.lef
 lane: lane-final lane-views
+
+# the lane's sign-off, on its final layout and views
+lane-signoff: $(LANE)/6_final.gds $(LANE)/sce_lane.lef
+	signoff run signoff/sce_lane.toml --out $(BUILD)/signoff_lane
 
 # top
 LANE_VIEWS := $(LANE)/sce_lane.lef $(LANE)/sce_lane_slow.lib
@@ -233,6 +237,16 @@ ci-equivalence: ci-lane
 	$(MAKE) equivalence-lane EQ_LANE_NETLIST=$(LANE)/$(LANE_PLACED).v
 
 ci: ci-function-lane ci-function-top ci-lane ci-equivalence test-check-floorplan ci-early
+
+# Every level from committed files to GDS and sign-off, one sign-off run at a
+# time, then the target scripts on the final databases. Each level is made in
+# a make call of its own, so that the top's GDS merge finds the lane's GDS.
+signoff:
+	status=0; \
+	$(MAKE) lane-signoff || status=1; \
+	$(MAKE) top-signoff || status=1; \
+	$(MAKE) -k targets || status=1; \
+	exit $$status
 
 clean-layout:
 	rm -rf $(LANE) $(TOP)

@@ -180,6 +180,47 @@ ps at SS (150 ps at FF), swp_clk 188 ps, clock slew 43.8 ps at TT, SLVT
 2.04% of cells, 0 DRC markers beyond the stock classes, IR drop 0.25%,
 power 4.03 mW.
 
+Routed runs of the top, with the same columns. R1 to R4 of the top are the
+global-route trials of :doc:`route_top_channel`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS / TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cell area (um2)
+     - cells
+     - hold buffers
+     - record
+   * - top R4
+     - global route
+     - not judged
+     - not judged
+     - 14 at 0.25, 2 at 0.10 (``lane_rst_n``)
+     -
+     -
+     -
+     -
+     - :doc:`route_top_channel`
+   * - top R5
+     - GDS, whole sign-off (SIGNOFF FAIL)
+     - flat func +8.9 / 0 (SS); sign-off timing not run
+     - flat func +7.2 (FF), flat shift -305.0 (SS)
+     - 2 (``lane_rst_n``)
+     - 5,420 router markers; sign-off drc 9 of 12 rules, lvs 119 shorts
+     - 4,437
+     - 36,948
+     - 12.93%
+     - :doc:`route_top_detail`, :doc:`signoff_top`, :doc:`flat_timing`
+
+Top R5 is the current top. Its flat timing reads the flow's own extraction
+of the top, with the shorted wires as they are, and the lane's sign-off
+extraction, so its slack figures are not sign-off figures.
+
 The checks that CI runs at the lane's global placement are recorded in
 :doc:`ci_lane_checks`.
 

@@ -50,21 +50,28 @@ TARGETS := python3 scripts/targets.py
 FINAL_STAGE ?= 6_final
 LANE_SPEF_DIR ?= $(BUILD)/signoff_lane/parasitics
 TOP_SPEF_DIR ?= $(BUILD)/signoff_top/parasitics
+# One file for both corners (the kit has one set of extraction rules), such as
+# the flow's own extraction where sign-off's can't read the layout.
+TOP_SPEF ?=
 
 .PHONY: targets targets-lane targets-top targets-clocks targets-flat test-targets
 
 # utilization as the plan defines it, at the scan swap where the outline is sized
 targets-lane: $(LANE)/2_scan.def $(LANE)/$(FINAL_STAGE).def
-	$(TARGETS) utilization --level lane $(LANE)/2_scan.def
-	$(TARGETS) hold-share --level lane $(LANE)/$(FINAL_STAGE).def
-	$(TARGETS) slvt --level lane $(LANE)/$(FINAL_STAGE).def
-	$(TARGETS) cells --level lane $(LANE)/$(FINAL_STAGE).def
+	status=0; \
+	$(TARGETS) utilization --level lane $(LANE)/2_scan.def || status=1; \
+	$(TARGETS) hold-share --level lane $(LANE)/$(FINAL_STAGE).def || status=1; \
+	$(TARGETS) slvt --level lane $(LANE)/$(FINAL_STAGE).def || status=1; \
+	$(TARGETS) cells --level lane $(LANE)/$(FINAL_STAGE).def || status=1; \
+	exit $$status
 
 targets-top: $(TOP)/2_scan.def $(TOP)/$(FINAL_STAGE).def $(LANE)/sce_lane.lef
-	$(TARGETS) utilization --level top --lane-lef $(LANE)/sce_lane.lef $(TOP)/2_scan.def
-	$(TARGETS) hold-share --level top --lane-lef $(LANE)/sce_lane.lef $(TOP)/$(FINAL_STAGE).def
-	$(TARGETS) slvt --level top --lane-lef $(LANE)/sce_lane.lef $(TOP)/$(FINAL_STAGE).def
-	$(TARGETS) cells --level top --lane-lef $(LANE)/sce_lane.lef $(TOP)/$(FINAL_STAGE).def
+	status=0; \
+	$(TARGETS) utilization --level top --lane-lef $(LANE)/sce_lane.lef $(TOP)/2_scan.def || status=1; \
+	$(TARGETS) hold-share --level top --lane-lef $(LANE)/sce_lane.lef $(TOP)/$(FINAL_STAGE).def || status=1; \
+	$(TARGETS) slvt --level top --lane-lef $(LANE)/sce_lane.lef $(TOP)/$(FINAL_STAGE).def || status=1; \
+	$(TARGETS) cells --level top --lane-lef $(LANE)/sce_lane.lef $(TOP)/$(FINAL_STAGE).def || status=1; \
+	exit $$status
 
 # insertion and skew at SS, the top's swp_clk through to the lanes' registers
 targets-clocks: $(LANE)/$(FINAL_STAGE).odb $(TOP)/$(FINAL_STAGE).odb
@@ -78,9 +85,11 @@ targets-clocks: $(LANE)/$(FINAL_STAGE).odb $(TOP)/$(FINAL_STAGE).odb
 # flat timing across the hierarchy, both modes, slow and fast
 targets-flat: $(LANE)/$(FINAL_STAGE).v $(TOP)/$(FINAL_STAGE).v
 	status=0; for mode in func shift; do for corner in slow fast; do \
+		case $$corner in slow) rc=SS;; fast) rc=FF;; esac; \
+		top_spef=$(if $(TOP_SPEF),$(TOP_SPEF),$(TOP_SPEF_DIR)/$$rc.spef); \
 		env MODE=$$mode CORNER=$$corner SDC_FILE=constraints/sce_top.$$mode.sdc \
 			LANE_NETLIST=$(LANE)/$(FINAL_STAGE).v TOP_NETLIST=$(TOP)/$(FINAL_STAGE).v \
-			LANE_SPEF=$(LANE_SPEF_DIR)/$$corner.spef TOP_SPEF=$(TOP_SPEF_DIR)/$$corner.spef \
+			LANE_SPEF=$(LANE_SPEF_DIR)/$$rc.spef TOP_SPEF=$$top_spef \
 			REPORT_DIR=$(CHECKS)/flat/$$mode.$$corner $(LAYOUT_TOOL) -exit scripts/targets_flat.tcl || status=1; \
 	done; done; exit $$status
 

@@ -53,6 +53,13 @@ modes = ["shift"]
 reason = "each lane chain leaves the top straight from the lane's scan_out pin, and the lane's view is written in the functional mode"
 
 [[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane_*.scan_in"]
+modes = ["func"]
+reason = "in functional mode scan_en holds every scan multiplexer on its functional input, so the lanes never take scan_in"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.target*.u_source.cfg_req"]
 reason = "configuration request from apb_clk into the sweeper's register target on swp_clk"
@@ -88,6 +95,11 @@ scheme = "reset"
 from = ["swp_rst_n", "xbar_rst_n", "apb_rst_n", "lane_rst_n_*"]
 modes = ["func"]
 reason = "asserted asynchronously, released through the domain's reset synchronizer, and seen by the APB block through an observer of its own"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at word-aligned byte addresses, so the two low address bits are not decoded (interface, register map)"
 
 [[inserted]]
 hold = { scan_en = 0 }
