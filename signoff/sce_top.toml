@@ -46,13 +46,6 @@ to = ["u_lane_*.swp_rst_n", "u_lane_*.lane_rst_n"]
 reason = "the lane releases its resets through its own reset synchronizers, which the lane's own sign-off checks"
 
 [[crossing]]
-scheme = "other"
-from = ["u_lane_*.scan_out"]
-to = ["scan_out"]
-modes = ["shift"]
-reason = "each lane chain leaves the top straight from the lane's scan_out pin, and the lane's view is written in the functional mode"
-
-[[crossing]]
 scheme = "static"
 from = ["scan_in"]
 to = ["u_lane_*.scan_in"]

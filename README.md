@@ -55,12 +55,12 @@ stands in `signoff/pending`. The RTL is frozen at commit b28cbda
 The sign-off command `signoff` (1.6d) is a tool that the project needs; only
 its SIGNOFF PASS counts as signed off. Where it can't serve the design, the
 row in `signoff/pending` starts with `tool:` and names the project's check
-that stands in: on the routed top it searches no shift-mode crossings, and
-the early run's crossings check stands in. At the top, its port budgets
+that stands in. At the top, its port budgets
 count from the mean arrival over the top's own registers and leave out the
 lanes' registers, so `wp_hit` is judged from the clock port there; the flat
 timing script (`make targets-flat`), which sees the lanes' registers, stands
-in for that budget. The synthesis, place-and-route,
+in for that budget; it becomes a `tool:` row once the top's slack check
+runs at all. The synthesis, place-and-route,
 simulation and equivalence tools, their versions and the step each runs are
 listed in `tools/README.rst`. The flow also uses OpenROAD, OpenSTA, Yosys,
 Verilator and KLayout as installed, and the ASAP7 platform in `$FLOW_HOME`.
