@@ -207,7 +207,7 @@ global-route trials of :doc:`route_top_channel`.
      -
      - :doc:`route_top_channel`
    * - top R5
-     - GDS, whole sign-off (SIGNOFF FAIL)
+     - GDS, whole sign-off (SIGNOFF OPEN)
      - flat func +8.9 / 0 (SS); sign-off timing not run
      - flat func +7.2 (FF), flat shift -305.0 (SS)
      - 2 (``lane_rst_n``)

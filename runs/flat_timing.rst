@@ -44,12 +44,17 @@ watchpoint comparators), and 30 are output ports of the top (worst
 
 Diagnosis: in shift mode the lanes' registers take scan_clk 395 ps after
 the mean over all scan_clk registers (907.8 against 513.4 ps), so every
-shift-mode input into a lane holds too short a time. The functional trees
-are balanced through the hierarchy, the shift-mode tree into the lanes is
-not. While scan_en is 1 the scan flops take SI and not D, so these D-pin
+shift-mode input into a lane holds too short a time. The clock path, read
+with ``-format full_clock_expanded`` in the same flat session, shows why:
+the top's net from the scan_clk port to the lanes' own scan_clk pins is no
+clock tree but a chain of repair buffers (``rebuffer*``, ``wire*``, BUFx3 to
+BUFx8) strung along the spine. Lane 5 takes it at 286 ps at its pin, lane 3
+at 637 ps. The functional trees are balanced through the hierarchy; this
+branch was buffered as data by timing repair and never balanced. While scan_en is 1 the scan flops take SI and not D, so these D-pin
 checks guard no shift data; an exception that says so needs a proof of its
-own, and none is written yet. The fix in the layout is to balance scan_clk
-into the lanes against the top's registers.
+own, and none is written yet. The fix in the layout is a clock tree for
+the lanes' scan_clk pins, kept from timing repair and balanced, with each
+lane's own insertion, against the top's scan_clk registers, as swp_clk is.
 
 Clock figures at SS from the same databases (``targets-clocks``):
 

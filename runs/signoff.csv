@@ -13,3 +13,9 @@ sce_lane,setup_slack_ns,0.006619
 sce_lane,synth_cells,18468
 sce_lane,timed_endpoints,22432
 sce_lane,wire_length_um,226025
+sce_top,bench_drain_cycles,206
+sce_top,cell_area_um2,4436.84
+sce_top,core_area_um2,80092.5
+sce_top,die_area_um2,80092.5
+sce_top,synth_cells,13750
+sce_top,wire_length_um,453650

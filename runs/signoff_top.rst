@@ -53,3 +53,23 @@ same layout pass both (2 listed unread inputs; 12 of 12 crossing items).
 
 Not done: a route that closes, and with it extraction and every timing,
 power and drop check at the top.
+
+Second whole run, with --record
+-------------------------------
+
+The same layout, with the configuration and pending list of the commit that
+adds this section, run once more with ``--record`` (1,250 s). Every check
+that fails stands in the pending list, and runs/signoff.csv now holds the
+top's figures.
+
+.. code-block:: text
+
+   PASS  lock, size, structure (7 of 7), placement (4 of 4), design, equiv (6 of 6), grid (7 of 7),
+         bench, rtl (6 of 6), crossings (12 of 12), coverage, macros (15 of 15), gatesim (18 of 18),
+         mutants, levels, goals
+   OPEN  parasitics, slack, clocks, electrical, sdc, exceptions, constrained, power, ir: ODB-0420
+   OPEN  corners 5 of 6, routing 4 of 39, drc 3 of 12, lvs 6 of 7
+   N/A   antenna (the kit has no antenna rules), record (6 figures written, not compared)
+   SIGNOFF OPEN sce_top (not signed off): 16 passed; open: routing, power, ir, drc, lvs, corners,
+         parasitics, slack, clocks, electrical, sdc, constrained, exceptions
+
