@@ -17,5 +17,7 @@ layout failed only because the pending list still named every level.
    SIGNOFF PASS sce_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
 The IR drop is 0.25% (1.76 mV) against the lane's 0.6%, and 21,784 DRC
-markers are of the stock classes. Not checked here: flat timing across the
-hierarchy with the routed top, which is not closed.
+markers are of the stock classes. Flat timing across the
+hierarchy with the routed top, whose route is not closed, is recorded in
+:doc:`flat_timing`: inside the lanes it meets the functional mode at SS and
+FF.

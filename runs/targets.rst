@@ -9,7 +9,8 @@ both levels (``targets_flat.tcl``). Each script exits 1 on a miss and 2
 when an input or a section of it is missing.
 
 These first figures come from copies of the layouts taken while the back
-end was running. The placed set is both levels after detailed placement
+end was running. The same scripts on the routed databases (lane R3, top
+R5) are recorded in :doc:`flat_timing`. The placed set is both levels after detailed placement
 (``4_detail_place``) and after the scan swap (``2_scan``). The clock tree
 set is the lane after its tree and hold repair (``5_clock_tree``) and the
 top after its tree and repair (``5_2_repair``). Timing is at the slow
