@@ -12,10 +12,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # shadow to readback chain
-# The shadow holds still from the strobe until taken returns, and the swp_clk side reads it only after full has passed u_full_sync. Every path out of it is bounded at one swp_clk period with no hold check, in shift mode too, where both ends run on scan_clk.
+# The shadow holds still from the strobe until taken returns, and the swp_clk side reads it only after full has passed u_full_sync. Its paths into the chain's D inputs are bounded at one swp_clk period with no hold check. In shift mode scan_en deselects those inputs, and the scan paths out of the shadow into the next flop's SI are timed as usual in both modes.
 set shadow_cells [get_cells {u_capture.g_shadow* u_capture.shadow_tag*}]
-set_max_delay 1176 -ignore_clock_latency -from $shadow_cells
-set_false_path -hold -from $shadow_cells
+set chain_inputs [get_pins {u_chain.*/D}]
+set_max_delay 1176 -ignore_clock_latency -from $shadow_cells -to $chain_inputs
+set_false_path -hold -from $shadow_cells -to $chain_inputs
 
 # handshake into swp_clk
 # full and flush_req are single bits into the first stage of a two-flop synchronizer, bounded at one swp_clk period.

@@ -34,7 +34,9 @@ if {[info exists ::env(SIGNOFF_ROLE)]} {
     set corner_role $::env(SIGNOFF_ROLE)
 }
 set cluster_capture [expr {430 * [dict get {slow 1.0 typical 0.72 fast 0.55} $corner_role]}]
-set wp_hit_hold [expr {$cluster_capture - [mean_clock_arrival lane_clk]}]
+# the flow loads every scene at once and names the one being read
+set scene [expr {[info exists ::env(SDC_SCENE)] ? $::env(SDC_SCENE) : ""}]
+set wp_hit_hold [expr {$cluster_capture - [mean_clock_arrival lane_clk $scene]}]
 set_output_delay {*}$lane_mean -min [expr {-$wp_hit_hold}] [get_ports {wp_hit[*]}]
 
 # readback link

@@ -48,8 +48,8 @@ foreach name $clock_root_ports {
 
 # port budgets follow the tree
 set ::clock_tree_built 1
-read_modes $scene_corners
 estimate_parasitics -placement
+read_modes $scene_corners
 report_clock_latency
 
 repair_design

@@ -23,6 +23,7 @@ write_verilog $::env(RESULTS_DIR)/6_final.v
 define_scenes $scene_corners
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/6_final.spef
+read_modes $scene_corners
 dict for {mode file} [mode_files] {
   write_sdc -mode ${mode}_slow $::env(RESULTS_DIR)/6_final.$mode.sdc
 }

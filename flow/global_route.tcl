@@ -18,6 +18,7 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/5_global_route_congesti
 
 # repair on the routes
 estimate_parasitics -global_routing
+read_modes $scene_corners
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -2,9 +2,10 @@
 # tracks per um), so 20.52 um uses 70% of their tracks.
 set spine_height 20.52
 
-# Five register-file columns (8.36 um), two capture buffers (16.72 um) and
-# four pin channels of about 6 um, rounded up to the lanes' 0.432 um step.
-set compressor_width 99.36
+# Five register-file columns (8.36 um) and the two capture buffers stacked
+# in one column (16.72 um), with four pin channels in the 20.5 um left. The
+# die is then 454.032 x 169.56 um (76,986 um2).
+set compressor_width 79.056
 
 set lane_utilization 0.54
 set top_aspect 3.0

@@ -81,14 +81,19 @@ proc read_corners {corners} {
   }
 }
 
+# A mean clock arrival taken while several scenes are loaded must name its
+# scene, so the constraints find it in SDC_SCENE. The arrival is read when
+# the constraints are, so a stage reads them again once its parasitics are
+# set.
 proc read_modes {corners} {
   foreach corner $corners {
     set ::env(SIGNOFF_ROLE) $corner
     dict for {mode file} [mode_files] {
-      set ::reading_scene ${mode}_$corner
+      set ::env(SDC_SCENE) ${mode}_$corner
       read_sdc -mode ${mode}_$corner $file
     }
   }
+  unset ::env(SDC_SCENE)
   set_mode [lindex [dict keys [mode_files]] 0]_[lindex $corners 0]
 }
 
@@ -106,28 +111,10 @@ proc define_scenes {corners} {
   read_modes $corners
 }
 
-# The sign-off helper that the constraints load measures the clock arrival
-# over every scene in the session, and would then pick other reference pins
-# and means than sign-off does with one scene loaded. After each load its
-# measurement is narrowed to the scene whose constraints are being read.
-proc point_helper_at_scene {command code result op} {
-  if {[file tail [lindex $command end]] ne "sdc.tcl" || [info commands ::clock_arrival::sinks] eq ""} {
-    return
-  }
-  catch {rename ::clock_arrival::sinks_of_every_scene {}}
-  rename ::clock_arrival::sinks ::clock_arrival::sinks_of_every_scene
-  proc ::clock_arrival::sinks {clock} {
-    set found [::clock_arrival::sinks_of_every_scene $clock]
-    if {[info exists ::reading_scene] && [dict exists $found $::reading_scene]} {
-      return [dict create $::reading_scene [dict get $found $::reading_scene]]
-    }
-    return $found
-  }
-}
-trace add execution source leave point_helper_at_scene
 
 # stage defaults, which a level's settings may override
 set port_buffer BUFx2_ASAP7_75t_R
+set port_registers {}
 set clock_port_names {}
 set clock_root_ports {}
 set cts_buffers {BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}

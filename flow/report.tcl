@@ -20,6 +20,8 @@ switch $parasitics {
   global_route {estimate_parasitics -global_routing}
   extracted {read_spef $::env(RESULTS_DIR)/$stage.spef}
 }
+# port budgets count from the clock arrival with these parasitics
+read_modes $scene_corners
 
 report_units
 foreach scene [sta::scenes] {

@@ -65,6 +65,101 @@ foreach name $names slot $slots {
   place_pin -pin_name $name -layer $layer -location [list $x $lane_height] -force_to_die_boundary
 }
 
+# lane_rst_n
+# The top reaches this pin through a gap in the lane's obstruction, so it
+# must be on M5 under a window kept free of M6, with no other M5 pin on the
+# next track, where the top's via pad would stand too close. The pin takes
+# the nearest M5 track in its place in the order, and an M5 neighbour on the
+# next track moves to a free M3 track on its own side.
+set placed {}
+foreach name $names slot $slots {
+  dict set placed $name $slot
+}
+proc track_x {layer index} {
+  global cluster_slot_pitch cluster_slot_offset
+  expr {[dict get $cluster_slot_offset $layer] + $index * [dict get $cluster_slot_pitch $layer]}
+}
+proc track_of {layer x} {
+  global cluster_slot_pitch cluster_slot_offset
+  expr {round(($x - [dict get $cluster_slot_offset $layer]) / [dict get $cluster_slot_pitch $layer])}
+}
+proc neighbour_x {placed names name step} {
+  lindex [dict get $placed [lindex $names [expr {[lsearch -exact $names $name] + $step}]]] 0
+}
+# the placement with lane_rst_n on M5 at x, or nothing
+proc reset_placement {placed names reset_x} {
+  dict set placed lane_rst_n [list $reset_x M5]
+  dict for {name slot} $placed {
+    lassign $slot x layer
+    if {$name eq "lane_rst_n" || $layer ne "M5" || abs($x - $reset_x) > 0.049} {
+      continue
+    }
+    set west [neighbour_x $placed $names $name -1]
+    set east [neighbour_x $placed $names $name 1]
+    set best {}
+    for {set index [expr {[track_of M3 $x] - 4}]} {$index <= [track_of M3 $x] + 4} {incr index} {
+      set candidate [track_x M3 $index]
+      if {$candidate <= $west || $candidate >= $east || abs($candidate - $reset_x) < 0.036} {
+        continue
+      }
+      if {[llength [dict filter $placed script {other other_slot} {expr {[lindex $other_slot 1] eq "M3" && abs([lindex $other_slot 0] - $candidate) < 0.001}}]]} {
+        continue
+      }
+      if {![llength $best] || abs($candidate - $x) < abs($best - $x)} {
+        set best $candidate
+      }
+    }
+    if {![llength $best]} {
+      return {}
+    }
+    dict set placed $name [list $best M3]
+  }
+  return $placed
+}
+set slot_x [lindex [dict get $placed lane_rst_n] 0]
+set west [neighbour_x $placed $names lane_rst_n -1]
+set east [neighbour_x $placed $names lane_rst_n 1]
+set candidates {}
+for {set index [track_of M5 $west]} {$index <= [track_of M5 $east]} {incr index} {
+  set x [track_x M5 $index]
+  if {$x > $west + 0.001 && $x < $east - 0.001} {
+    lappend candidates [list [expr {abs($x - $slot_x)}] $x]
+  }
+}
+set moved {}
+foreach candidate [lsort -real -index 0 $candidates] {
+  set moved [reset_placement $placed $names [lindex $candidate 1]]
+  if {[llength $moved]} {
+    break
+  }
+}
+if {![llength $moved]} {
+  error "lane_rst_n: no M5 track between its neighbours"
+}
+dict for {name slot} $moved {
+  if {$name ne "lane_rst_n" && $slot ne [dict get $placed $name]} {
+    lassign $slot x layer
+    place_pin -pin_name $name -layer $layer -location [list $x $lane_height] -force_to_die_boundary
+    puts [format "lane_rst_n: %s moved from %s at %.3f um to %s at %.3f um" $name \
+      [lindex [dict get $placed $name] 1] [lindex [dict get $placed $name] 0] $layer $x]
+  }
+}
+set placed $moved
+set reset_x [lindex [dict get $placed lane_rst_n] 0]
+set order [lmap entry [lsort -real -index 1 [lmap {name slot} $placed {list $name [lindex $slot 0]}]] {lindex $entry 0}]
+if {$order ne $names} {
+  error "lane_rst_n: the pins left the shared order"
+}
+place_pin -pin_name lane_rst_n -layer M5 -location [list $reset_x [expr {$lane_height - $reset_pin_depth / 2}]] \
+  -pin_size [list 0.024 $reset_pin_depth] -force_to_die_boundary
+lassign $reset_window window_width window_depth
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
+  [expr {round(($reset_x - $window_width / 2) * $dbu)}] [expr {round(($lane_height - $window_depth) * $dbu)}] \
+  [expr {round(($reset_x + $window_width / 2) * $dbu)}] [expr {round($lane_height * $dbu)}]
+puts [format "lane_rst_n: M5 at x = %.3f um, M6 window %.1f x %.1f um" $reset_x $window_width $window_depth]
+
 # spine pins, south edge
 place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 2 \
   -exclude top:* -exclude left:* -exclude right:*

@@ -3,14 +3,22 @@ set design sce_lane
 # outline
 # Frozen from the six-watchpoint netlist (18,468 cells, 5,538 flops). At
 # scan-flop size its cells take 3,628 um2, and with 1% for taps at 54% they
-# need 6,786 um2 of core inside a 0.54 um margin. The height is the least
-# multiple of 1.08 um at which a lane as wide as a 3:1 top allows holds that
-# core: at 72.36 um the top would allow 99.09 um of width, at 71.28 um it
-# allows 97.47 um and only 6,766 um2. The width that gives the core at that
-# height is 96.28 um, rounded up to 96.336 um (223 steps of 0.432 um), above
-# the 80.5 um that the cluster pins need. The core is 6,790 um2.
-set lane_width 96.336
-set lane_height 72.360
+# need 6,786 um2 of core inside a 0.54 um margin. The height is set by the
+# top, whose two lane rows and spine must be as tall as the two capture
+# buffers stacked (168 um): 74.52 um, 69 steps of 1.08 um. The width that
+# gives the core at that height is 93.48 um, rounded up to 93.744 um (217
+# steps of 0.432 um). The core is 6,805 um2 and the lane 6,986 um2.
+set lane_width 93.744
+set lane_height 74.520
+
+# The top wires lane_rst_n to its APB block as well, over the lane on M7.
+# The pin stays on M5 and runs this far into the lane, and M6 is kept free
+# in a window this wide and deep above it (um).
+set reset_pin_depth 1.0
+set reset_window {3.0 1.2}
+
+# Registers that drive these outputs are placed at their pins.
+set port_registers {wp_hit[*]}
 set block_lefs {}
 proc block_libs {corner} {
   return {}

@@ -18,6 +18,62 @@ source $platform_dir/setRC.tcl
 read_spef $::env(RESULTS_DIR)/$::env(STAGE).spef
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/sce_lane.lef
+  set lef_file $::env(VIEWS_DIR)/sce_lane.lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+}
+
+# lane_rst_n gap
+# The abstract covers every occupied layer whole. The pin's M5 track, with
+# the wide-metal spacing to the cover on each side, and the M6 window above
+# it are cut out of that cover, so that the top can reach the pin from M7.
+proc cut_rect {rect hole} {
+  lassign $rect x1 y1 x2 y2
+  lassign $hole hx1 hy1 hx2 hy2
+  set pieces {}
+  foreach piece [list [list $x1 $y1 $x2 $hy1] [list $x1 $hy2 $x2 $y2] \
+                      [list $x1 $hy1 $hx1 $hy2] [list $hx2 $hy1 $x2 $hy2]] {
+    lassign $piece a b c d
+    if {$c > $a && $d > $b} {
+      lappend pieces $piece
+    }
+  }
+  return $pieces
+}
+proc cut_obstruction {text layer hole} {
+  set pattern "(  OBS.*?LAYER $layer ;\\s*)RECT\\s+(\\S+) (\\S+) (\\S+) (\\S+) ;"
+  if {![regexp -indices $pattern $text whole head x1 y1 x2 y2]} {
+    error "lane_rst_n gap: no $layer obstruction in the abstract"
+  }
+  set rect [lmap range [list $x1 $y1 $x2 $y2] {string range $text {*}$range}]
+  set rects [lmap piece [cut_rect $rect $hole] {format "RECT  %.3f %.3f %.3f %.3f ;" {*}$piece}]
+  set start [lindex $head 1]
+  return [string replace $text [expr {$start + 1}] [lindex $whole 1] [join $rects "\n     "]]
+}
+if {$corner eq "slow"} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pin [lindex [[lindex [[$block findBTerm lane_rst_n] getBPins] 0] getBoxes] 0]
+  set clearance 0.072
+  set pin_hole [list [expr {double([$pin xMin]) / $dbu - $clearance}] [expr {double([$pin yMin]) / $dbu}] \
+    [expr {double([$pin xMax]) / $dbu + $clearance}] [expr {double([$pin yMax]) / $dbu}]]
+  set window {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M6"} {
+      set window [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+    }
+  }
+  if {![llength $window]} {
+    error "lane_rst_n gap: no M6 window in the layout"
+  }
+  set channel [open $lef_file]
+  set text [read $channel]
+  close $channel
+  set text [cut_obstruction $text M5 $pin_hole]
+  set text [cut_obstruction $text M6 $window]
+  set channel [open $lef_file w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "lane_rst_n gap: M5 $pin_hole, M6 $window"
 }
 write_timing_model -library_name sce_lane_$corner $::env(VIEWS_DIR)/sce_lane_$corner.lib
