@@ -74,7 +74,10 @@
       "+test=lanes",
       "+test=lane_reset",
       "+test=swp_reset",
-      "+test=other_resets"
+      "+test=other_resets",
+      "+test=sweep_races",
+      "+test=watch_races",
+      "+test=reset_edges"
     ]
   },
   "spec": "doc/interface.rst",

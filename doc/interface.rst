@@ -544,49 +544,142 @@ Every transfer has at least one wait state. An engine register access is
 carried over a four-phase handshake to swp_clk, a lane access over the lane's
 configuration link. An access completes with ``apb_pslverr`` when its address
 is undefined, or when the domain that holds the register is in reset at the
-start of the access or enters reset before it completes. An aborted write may
-or may not have taken effect. The APB block sees a domain in reset from the
-reset port through a synchronizer of its own that asserts asynchronously, so
-even a one-cycle reset pulse is seen. Read data of an access with an error is
-zero. An APB reset ends the handshakes in flight, and a write in flight may or
-may not take effect.
+start of the access or enters reset more than three ``apb_clk`` cycles before
+the rising edge at which ``apb_pready`` rises. The completion is registered
+behind the reset observer, so a reset within those last three cycles may or
+may not end the access with an error (order free). An access that completes
+normally then returns, for a read, the value from before the reset. Read data
+of an access with an error is zero.
+
+The APB block sees a domain in reset from the reset port through a
+synchronizer of its own that asserts asynchronously, so even a one-cycle reset
+pulse is seen. The synchronizer releases up to three ``apb_clk`` cycles after
+the reset port rises, and an access whose setup phase lies in those cycles may
+still be refused with ``apb_pslverr``. A refused access has no effect. A write
+cut by a reset may or may not have taken effect. A write cut by a reset of its
+own domain leaves the written value or the reset value, because the reset
+clears what landed before it. An APB reset ends the handshakes in flight, and
+a write in flight may or may not take effect. The first transfer whose setup
+phase follows the end of the APB reset completes normally.
 
 Where requests meet
 -------------------
 
-.. list-table::
+The tables below give the outcome wherever two requests can meet on one
+register, buffer or handshake. Where the order is free, every listed outcome
+is legal and the bench accepts each of them. The edges of a lane reset are
+counted on ``lane_clk`` from the rise of ``lane_rst_n``, so edge 1 is the first
+rising edge after it.
+
+.. list-table:: Capture and transfer
    :header-rows: 1
 
    * - case
      - outcome
-   * - strobe while the shadow is full or in transfer
-     - dropped, overrun count incremented
-   * - strobe in the first cycle after a lane reset ends
-     - dropped as an overrun, because the lane arms only after the flush
+   * - strobe while the shadow is full, in transfer, or waiting for ``taken`` to fall
+     - dropped, overrun count incremented, shadow unchanged
+   * - strobe in the cycle in which the lane is armed again
+     - captured or dropped as an overrun (order free). Captures and overruns
+       always add up to the strobes seen since the lane reset
+   * - ``rb_load`` meeting a strobe
+     - the chain loads the capture that filled the shadow, whole and with its
+       own tag. The strobe is an overrun, and the first strobe after the lane
+       is armed again is captured while the chain shifts out
+   * - ``rb_load`` to a lane that is no longer ready
+     - ignored. The lane is loaded but not delivered, and the closing word
+       shows it
    * - strobe while the lane is in reset
      - ignored, not counted
-   * - lane reset between capture and load
-     - the load takes the old whole capture, or the lane is absent or undelivered; never a mix
-   * - ``rb_load`` to a lane that is no longer ready
-     - ignored; the lane is loaded but not delivered, and the closing word shows it
-   * - APB access to a domain in reset, or one that is reset during the access
-     - ``apb_pslverr``
-   * - byte reads of a counter that increments between them
-     - the value at the byte 0 transfer, never torn
-   * - watchpoint settings written while enabled
-     - held until the watchpoint is disabled and enabled again
+   * - strobe sampled at edge 1 or 2 after a lane reset
+     - ignored, not counted
+   * - strobe sampled at edge 3
+     - ignored, or dropped as an overrun (order free), because the lane leaves
+       reset on edge 2 or 3
+   * - strobe sampled from edge 4 until the lane is armed
+     - dropped as an overrun, because the lane arms only after the flush
+   * - lane reset between capture and load, or at the load
+     - the load takes the old whole capture, or the lane is absent or
+       undelivered, never a mix
+   * - lane reset after its chain was loaded
+     - the chain is in swp_clk and keeps its capture, so the snapshot delivers
+       it whole with its old tag. The lane's counts restart from zero
+   * - lane reset while swp_clk is in reset
+     - the lane stays disarmed, with its flush in progress, until the swp_clk
+       side leaves reset and acknowledges
+
+.. list-table:: Sweeper and stream
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``LANE_ENABLE`` write landing at a snapshot start
+     - the loaded lanes follow either the value before or the value after the
+       write, never a mix of both. With ``SWEEP_TIMEOUT`` = 0 they equal that
+       value. A snapshot in flight keeps its loaded lanes and delivers them
+   * - ``SWEEP_TIMEOUT`` write while the timeout counts
+     - the new value is compared from the cycle in which the write lands with
+       the cycles already counted, and the count is not restarted. A value at
+       or below the count lets the snapshot start at once, and a larger one
+       ends the wait when the count reaches it
+   * - sweep timeout expiring in the cycle in which another enabled lane
+       becomes ready
+     - that lane is loaded in this snapshot or left ready for the next one
+       (order free). Its capture is delivered once and whole
+   * - ``axis_tready`` low
+     - the stream waits. The sweeper starts no snapshot without a free buffer,
+       and lanes keep their chains and count later strobes as overruns
+   * - ``axis_tready`` low while the line with ``axis_tlast`` waits at a
+       buffer switch
+     - the line holds until it is accepted, and its buffer is free from the
+       next cycle. The next snapshot's lines follow it and never interleave
+       with it. ``SNAPSHOT_COUNT`` never exceeds the finished snapshots by
+       more than two
+   * - swp_clk reset in mid-snapshot
+     - snapshot cut without ``axis_tlast``, buffers emptied, bucket table
+       cleared, next header flags the reset
    * - two words with one hash in consecutive cycles
      - the later word sees the earlier one's insertion (bypass)
    * - candidate at distance 509 to 511
      - not used, never read in the cycle that writes its address
-   * - ``axis_tready`` low
-     - the stream waits; the sweeper starts no snapshot without a free buffer, and lanes keep their chains and count later strobes as overruns
-   * - swp_clk reset in mid-snapshot
-     - snapshot cut without ``axis_tlast``, buffers emptied, bucket table cleared, next header flags the reset
+
+.. list-table:: Registers and watchpoints
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - APB access to a domain in reset
+     - ``apb_pslverr``, and a write has no effect
+   * - domain reset falling during an access
+     - ``apb_pslverr`` if the reset falls more than three ``apb_clk``
+       cycles before the edge that raises ``apb_pready``; within those
+       cycles either outcome, a read then returning the value from before
+       the reset (APB behaviour)
+   * - lane reset of one ``lane_clk`` cycle during a lane write
+     - ``apb_pslverr``. The register holds the written value or its reset
+       value, never the value from before the write
+   * - access whose setup phase lies in the first three ``apb_clk`` cycles
+       after a domain's reset port rises
+     - completes normally, or ends with ``apb_pslverr`` and no effect (order
+       free). A completed read returns the values after the reset
+   * - byte reads of a register that changes between them, in a lane or the
+       engine
+     - the value at the byte 0 transfer, never torn
+   * - write to a read-only register while it changes
+     - ignored, completes without error
+   * - watchpoint settings written while it is enabled, landing in a cycle of
+       a hit
+     - the compare keeps its active settings in that cycle and every later
+       one, until the watchpoint has been disabled and enabled again
+   * - ``WP_ENABLE`` write landing while the tap matches
+     - ``wp_hit`` follows the enables from before the write until two cycles
+       after it lands and the new ones from then on, switching once for all W
+       bits. A watchpoint enabled by the write compares with the staged
+       settings of that moment
    * - apb_clk reset in mid-access
-     - the access ends; a write may or may not have taken effect
+     - the access ends, and a write may or may not have taken effect
    * - xbar_clk reset
-     - both pipeline stages clear, so ``xbar_out`` is zero until two cycles after the domain leaves reset
+     - both pipeline stages clear, so ``xbar_out`` is zero until two cycles
+       after the domain leaves reset
 
 Scan
 ----

@@ -12,6 +12,7 @@ module sce_tb;
   localparam real APB_PERIOD = 10.0;
   localparam real APB_FAST_PERIOD = 2.5;
   localparam real WATCHDOG_NS = 100000.0;
+  localparam int RACE_DELAY = 55;
 
   // drive delays after the clock edge, inside the port budgets
   localparam real TAP_DELAY = 0.45;
@@ -22,6 +23,7 @@ module sce_tb;
   localparam int TAP_HOLD = 0;
   localparam int TAP_DRIFT = 1;
   localparam int TAP_WATCH = 2;
+  localparam int TAP_RACE = 3;
 
   // ready patterns
   localparam int READY_HIGH = 0;
@@ -29,6 +31,7 @@ module sce_tb;
   localparam int READY_RANDOM = 2;
   localparam int READY_TOGGLE = 3;
   localparam int READY_BURST = 4;
+  localparam int READY_SLOW = 5;
 
   // register map
   localparam bit [11:0] ID = 12'h000;
@@ -190,14 +193,15 @@ module sce_tb;
     forever #(XBAR_PERIOD / 2.0) xbar_clk = ~xbar_clk;
   end
 
-  // The watchpoints run makes some 700 APB accesses, so it clocks the APB side four times
-  // faster to keep its run time down. The link is a four-phase handshake and holds at any ratio.
+  // The watchpoint runs make hundreds of APB accesses, so they clock the APB side four times
+  // faster to keep their run time down. The link is a four-phase handshake and holds at any ratio.
   real apb_period = APB_PERIOD;
   real apb_delay = 3.0;
 
   initial begin
     string name;
-    if ($value$plusargs("test=%s", name) && name == "watchpoints") begin
+    if ($value$plusargs("test=%s", name)
+        && (name == "watchpoints" || name == "watch_races" || name == "sweep_races" || name == "reset_edges")) begin
       apb_period = APB_FAST_PERIOD;
       apb_delay = 0.75;
     end
@@ -242,6 +246,20 @@ module sce_tb;
   int         near_bit [LANES][W];
   int         hit_cycles_checked;
 
+  // While a watchpoint write is in flight the bench cannot see the cycle in which it lands, so
+  // wp_hit may follow the settings before or after it, and must switch exactly once.
+  bit         wp_window [LANES];
+  bit         wp_switched [LANES];
+  bit [W-1:0] wp_enable_next [LANES];
+  bit [4:0]   wp_select_next [LANES][W];
+  word_t      wp_value_next [LANES][W];
+  word_t      wp_mask_next [LANES][W];
+  bit [4:0]   wp_select_staged_next [LANES][W];
+  word_t      wp_value_staged_next [LANES][W];
+  word_t      wp_mask_staged_next [LANES][W];
+  int         window_before;
+  int         window_switches;
+
   function automatic void watch_clear(int n);
     wp_enable[n] = '0;
     for (int w = 0; w < W; w++) begin
@@ -254,12 +272,16 @@ module sce_tb;
     end
   endfunction
 
-  function automatic bit [W-1:0] expected_hits(int n, tap_t sampled);
+  function automatic bit [W-1:0] expected_hits(int n, tap_t sampled, bit after = 1'b0);
     bit [W-1:0] hits = '0;
     for (int w = 0; w < W; w++) begin
-      int    index = wp_select_active[n][w] < TAP_WORDS ? int'(wp_select_active[n][w]) : 0;
-      word_t word = tap_word(sampled, index);
-      hits[w] = wp_enable[n][w] && ((word ^ wp_value_active[n][w]) & wp_mask_active[n][w]) == 0;
+      bit [4:0] select = after ? wp_select_next[n][w] : wp_select_active[n][w];
+      word_t    value = after ? wp_value_next[n][w] : wp_value_active[n][w];
+      word_t    mask = after ? wp_mask_next[n][w] : wp_mask_active[n][w];
+      bit       enable = after ? wp_enable_next[n][w] : wp_enable[n][w];
+      int       index = select < TAP_WORDS ? int'(select) : 0;
+      word_t    word = tap_word(sampled, index);
+      hits[w] = enable && ((word ^ value) & mask) == 0;
     end
     return hits;
   endfunction
@@ -277,7 +299,23 @@ module sce_tb;
     // wp_hit seen at this edge comes from the tap three cycles back
     expected = expected_hits(n, tap_history[n][(lane_cycle[n] - 3) & 3]);
     hit_cycles_checked++;
-    if (wp_hit[n] !== expected) begin
+    if (wp_window[n]) begin
+      bit [W-1:0] after = expected_hits(n, tap_history[n][(lane_cycle[n] - 3) & 3], 1'b1);
+      if (after != expected && wp_hit[n] === after && !wp_switched[n]) begin
+        wp_switched[n] = 1'b1;
+        window_switches++;
+      end else if (after != expected && wp_hit[n] === expected && !wp_switched[n]) begin
+        window_before++;
+      end
+      if (wp_switched[n] && wp_hit[n] !== after) begin
+        miss($sformatf("lane %0d wp_hit %b, expected %b after the write had been seen to land", n, wp_hit[n], after));
+      end else if (wp_hit[n] !== expected && wp_hit[n] !== after) begin
+        miss($sformatf("lane %0d wp_hit %b during a write, expected %b before it or %b after it", n, wp_hit[n], expected, after));
+      end
+      if (wp_switched[n]) begin
+        expected = after;
+      end
+    end else if (wp_hit[n] !== expected) begin
       miss($sformatf("lane %0d wp_hit %b, expected %b", n, wp_hit[n], expected));
     end
     if (expected != 0) begin
@@ -319,6 +357,26 @@ module sce_tb;
               near_bit[n][w] = (near_bit[n][w] + 1) % 64;
             end
             tap_words[n][index] = word;
+          end
+        end
+      end
+      TAP_RACE: begin
+        for (int j = 0; j < TAP_WORDS; j++) begin
+          tap_words[n][j] = {$urandom(), $urandom()};
+        end
+        // each watchpoint's word matches its active settings, its staged ones or neither
+        for (int w = 0; w < W; w++) begin
+          int       choice = $urandom_range(2);
+          bit [4:0] select = wp_select_active[n][w];
+          word_t    value = wp_value_active[n][w];
+          word_t    mask = wp_mask_active[n][w];
+          if (choice == 1) begin
+            select = wp_window[n] ? wp_select_staged_next[n][w] : wp_select_staged[n][w];
+            value = wp_window[n] ? wp_value_staged_next[n][w] : wp_value_staged[n][w];
+            mask = wp_window[n] ? wp_mask_staged_next[n][w] : wp_mask_staged[n][w];
+          end
+          if (choice != 2) begin
+            tap_words[n][select < TAP_WORDS ? int'(select) : 0] = (value & mask) | ({$urandom(), $urandom()} & ~mask);
           end
         end
       end
@@ -497,6 +555,14 @@ module sce_tb;
   int          old_captures_seen;
   int          undelivered_seen;
   int          absent_seen;
+  int          ready_period;
+
+  // LANE_ENABLE values, each with the times between which it may have been in force
+  bit [7:0]    mask_values [$];
+  realtime     mask_from [$];
+  realtime     mask_until [$];
+  bit          mask_check;
+  realtime     mask_window_ns;
 
   int          last_epoch [LANES];
   int          last_swp_epoch [LANES];
@@ -626,6 +692,9 @@ module sce_tb;
     if (expect_all_delivered && delivered_mask != loaded) begin
       miss($sformatf("snapshot %0d delivered lanes %b of %b", number, delivered_mask, loaded));
     end
+    if (mask_check && !mask_allowed(loaded)) begin
+      miss($sformatf("snapshot %0d loaded lanes %b, which no recent LANE_ENABLE value names", number, loaded));
+    end
 
     // rebuild header, lanes and closing word from the captures and compare
     build_snapshot(loaded, snapshots_in_epoch == 0, number, delivered, expected);
@@ -667,6 +736,17 @@ module sce_tb;
     open_lines = 0;
   endfunction
 
+  // With a timeout of 0 a snapshot loads exactly the mask in force at its start, which lies
+  // within mask_window_ns before its last line.
+  function automatic bit mask_allowed(bit [7:0] loaded);
+    for (int i = 0; i < mask_values.size(); i++) begin
+      if (loaded == mask_values[i] && mask_from[i] <= $realtime && mask_until[i] >= $realtime - mask_window_ns) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic bit next_ready();
     case (ready_mode)
       READY_LOW: return 1'b0;
@@ -675,6 +755,10 @@ module sce_tb;
       READY_BURST: begin
         ready_burst++;
         return (ready_burst / 16) % 4 != 0;
+      end
+      READY_SLOW: begin
+        ready_burst++;
+        return ready_burst % ready_period == 0;
       end
       default: return 1'b1;
     endcase
@@ -939,6 +1023,78 @@ module sce_tb;
     lane_write(n, WP_VALUE_HI + base, value[63:32]);
     lane_write(n, WP_MASK_LO + base, mask[31:0]);
     lane_write(n, WP_MASK_HI + base, mask[63:32]);
+  endtask
+
+  // A watchpoint write checked in every cycle. The model after the write is kept beside the
+  // current one until the write has completed and its hits have settled.
+  task automatic watch_write_checked(int n, bit [7:0] offset, bit [31:0] data);
+    bit [11:0]  address = 12'h100 * (n + 1) + 12'(offset);
+    bit [W-1:0] enable_saved = wp_enable[n];
+    bit [4:0]   select_saved [W];
+    word_t      value_saved [W];
+    word_t      mask_saved [W];
+    bit [4:0]   staged_select_saved [W];
+    word_t      staged_value_saved [W];
+    word_t      staged_mask_saved [W];
+    bit [31:0]  unused;
+    bit         error;
+    bit         aborted;
+
+    for (int w = 0; w < W; w++) begin
+      select_saved[w] = wp_select_active[n][w];
+      value_saved[w] = wp_value_active[n][w];
+      mask_saved[w] = wp_mask_active[n][w];
+      staged_select_saved[w] = wp_select_staged[n][w];
+      staged_value_saved[w] = wp_value_staged[n][w];
+      staged_mask_saved[w] = wp_mask_staged[n][w];
+    end
+    model_write(address, data);
+    wp_enable_next[n] = wp_enable[n];
+    wp_enable[n] = enable_saved;
+    for (int w = 0; w < W; w++) begin
+      wp_select_next[n][w] = wp_select_active[n][w];
+      wp_value_next[n][w] = wp_value_active[n][w];
+      wp_mask_next[n][w] = wp_mask_active[n][w];
+      wp_select_staged_next[n][w] = wp_select_staged[n][w];
+      wp_value_staged_next[n][w] = wp_value_staged[n][w];
+      wp_mask_staged_next[n][w] = wp_mask_staged[n][w];
+      wp_select_active[n][w] = select_saved[w];
+      wp_value_active[n][w] = value_saved[w];
+      wp_mask_active[n][w] = mask_saved[w];
+      wp_select_staged[n][w] = staged_select_saved[w];
+      wp_value_staged[n][w] = staged_value_saved[w];
+      wp_mask_staged[n][w] = staged_mask_saved[w];
+    end
+
+    wp_switched[n] = 1'b0;
+    wp_window[n] = 1'b1;
+    apb_transfer(1'b1, address, data, unused, error, aborted);
+    if (error || aborted) begin
+      miss($sformatf("write of %08h to %03h failed", data, address));
+    end
+    wait_lane_cycles(n, 4);
+    model_write(address, data);
+    wp_window[n] = 1'b0;
+  endtask
+
+  task automatic mask_write(bit [7:0] mask);
+    mask_values.push_back(mask);
+    mask_from.push_back($realtime);
+    mask_until.push_back(1.0e9);
+    reg_write(LANE_ENABLE, {24'h0, mask});
+    if (mask_until.size() > 1) begin
+      mask_until[mask_until.size() - 2] = $realtime;
+    end
+  endtask
+
+  // snapshots started and not yet finished, never more than the two buffers
+  task automatic check_started(string when);
+    bit [31:0] count;
+    int        finished_before = snapshots_in_epoch;
+    reg_read(SNAPSHOT_COUNT, count);
+    if (int'(count) < finished_before || int'(count) > snapshots_in_epoch + 2) begin
+      miss($sformatf("SNAPSHOT_COUNT reads %0d %s, with %0d to %0d snapshots finished", count, when, finished_before, snapshots_in_epoch));
+    end
   endtask
 
   // test helpers
@@ -1883,6 +2039,372 @@ module sce_tb;
     end
   endtask
 
+  task automatic run_sweep_races();
+    bit [7:0]  masks [4] = '{8'h0F, 8'hF0, 8'h5A, 8'h81};
+    bit [31:0] count_before;
+    bit [31:0] count_after;
+    realtime   strobe_time;
+    int        start_count;
+    int        late_in = 0;
+    int        late_out = 0;
+    int        delay;
+
+    // LANE_ENABLE written at random points of back-to-back snapshots
+    ready_mode = READY_HIGH;
+    lanes_periodic(8, TAP_DRIFT);
+    expect_all_delivered = 1'b1;
+    mask_window_ns = 700.0;
+    mask_check = 1'b1;
+    reg_write(SWEEP_TIMEOUT, 32'h0);
+    mask_write(8'hFF);
+    allowed_lanes = 8'hFF;
+    wait_snapshots(snapshots_done + 1, 3000.0, "before the mask writes");
+    foreach (masks[i]) begin
+      #($urandom_range(300, 600) * 1.0);
+      mask_write(masks[i]);
+      check_started("while masks change");
+    end
+    mask_write(8'hFF);
+
+    // strobes in every cycle, so every load meets a strobe and every lane captures as it arms
+    lanes_periodic(1, TAP_DRIFT);
+    wait_snapshots(snapshots_done + 3, 3000.0, "strobes in every cycle");
+    mask_check = 1'b0;
+
+    // The stream takes one line in every five cycles, so the drain is the slowest step and the
+    // last line of each snapshot waits while the other buffer fills and the sweeper waits.
+    lanes_periodic(8, TAP_DRIFT);
+    ready_mode = READY_SLOW;
+    ready_period = 5;
+    for (int k = 0; k < 3; k++) begin
+      wait_snapshots(snapshots_done + 1, 6000.0, "stream taking one line in five cycles");
+      check_started("with one line in five cycles");
+    end
+    ready_mode = READY_HIGH;
+    stop_strobes();
+    reg_write(SWEEP_TIMEOUT, 32'd64);
+    wait_quiet(300.0, 4000.0);
+    reg_write(SWEEP_TIMEOUT, 32'h0);
+
+    // a timeout written below the cycles already counted starts the snapshot at once
+    expect_loaded = 8'hBF;
+    start_count = snapshots_done;
+    strobe_lanes(8'hBF);
+    #(600.0);
+    reg_read(SNAPSHOT_COUNT, count_before);
+    reg_write(SWEEP_TIMEOUT, 32'd400);
+    reg_read(SNAPSHOT_COUNT, count_after);
+    if (count_after != count_before + 1) begin
+      miss($sformatf("SNAPSHOT_COUNT went from %0d to %0d after a timeout of 400 met about 500 cycles counted", count_before, count_after));
+    end
+    wait_snapshots(start_count + 1, 3000.0, "timeout written late");
+
+    // and one written above them leaves the count running from where it stood
+    reg_write(SWEEP_TIMEOUT, 32'd60000);
+    wait_quiet(100.0, 3000.0);
+    strobe_time = $realtime;
+    strobe_lanes(8'hBF);
+    #(600.0);
+    reg_write(SWEEP_TIMEOUT, 32'd1000);
+    #(strobe_time + 1000.0 - $realtime);
+    reg_read(SNAPSHOT_COUNT, count_before);
+    #(strobe_time + 1500.0 - $realtime);
+    reg_read(SNAPSHOT_COUNT, count_after);
+    if (count_before != count_after - 1) begin
+      miss($sformatf("SNAPSHOT_COUNT read %0d and %0d around a timeout of 1000 cycles written 500 cycles into the wait",
+                     count_before, count_after));
+    end
+    wait_snapshots(start_count + 2, 3000.0, "timeout written early");
+    wait_quiet(100.0, 3000.0);
+    expect_loaded = -1;
+
+    // Lane 2 is strobed one lane_clk cycle later or earlier at each step until the sweeper has
+    // been seen both to take it and to leave it, so the last two steps straddle the expiry cycle.
+    reg_write(SWEEP_TIMEOUT, 32'd60);
+    delay = RACE_DELAY;
+    for (int step = 0; step < 16 && (late_in == 0 || late_out == 0); step++) begin
+      start_count = snapshots_done;
+      strobe_lanes(8'hFB);
+      wait_lane_cycles(2, delay);
+      strobe_lanes(8'h04);
+      wait_snapshots(start_count + 1, 3000.0, "timeout against a ready lane");
+      if (last_loaded == 8'hFF) begin
+        late_in++;
+      end else if (last_loaded == 8'hFB) begin
+        late_out++;
+        wait_snapshots(start_count + 2, 3000.0, "the lane left for the next snapshot");
+        if (last_loaded != 8'h04) begin
+          miss($sformatf("the snapshot after the timeout loaded lanes %b, expected lane 2 alone", last_loaded[7:0]));
+        end
+      end else begin
+        miss($sformatf("the timed-out snapshot loaded lanes %b", last_loaded[7:0]));
+      end
+      wait_quiet(100.0, 3000.0);
+      delay += late_out == 0 ? 1 : -1;
+    end
+    if (late_in == 0 || late_out == 0) begin
+      miss($sformatf("lane 2 was taken %0d times and left %0d times at the timeout", late_in, late_out));
+    end
+
+    check_buffers_free("after the races");
+    for (int n = 0; n < LANES; n++) begin
+      check_lane_counts(n, 1'b1);
+    end
+  endtask
+
+  task automatic run_watch_races();
+    bit [W-1:0] all_on = '1;
+    bit [W-1:0] half = '0;
+
+    for (int w = 0; w < W; w += 2) begin
+      half[w] = 1'b1;
+    end
+    configure(8'h00, 16'h0);
+    for (int n = 0; n < LANES; n++) begin
+      tap_style[n] = TAP_RACE;
+    end
+
+    // Settings start at zero, so an enabled watchpoint hits in every cycle. Writes to its
+    // staged settings then land in cycles of hits and must change nothing.
+    for (int n = 0; n < LANES; n++) begin
+      watch_write_checked(n, WP_ENABLE, 32'(all_on));
+      for (int w = 0; w < W; w++) begin
+        bit [7:0] base = 8'(32 * w);
+        watch_write_checked(n, WP_MASK_LO + base, $urandom() | 32'h0000_0101);
+        if ((w + n) % 2 == 0) begin
+          watch_write_checked(n, WP_SELECT + base, 32'((3 * w + n) % (TAP_WORDS + 4)));
+        end else begin
+          watch_write_checked(n, WP_VALUE_LO + base, $urandom());
+        end
+      end
+
+      // half disabled takes its staged settings, and the others hold theirs when all are on again
+      watch_write_checked(n, WP_ENABLE, 32'(half));
+      watch_write_checked(n, WP_MASK_HI + 8'(32 * (n % W)), $urandom() | 32'h8000_0000);
+      watch_write_checked(n, WP_ENABLE, 32'(all_on));
+      watch_write_checked(n, WP_ENABLE, 32'(~half));
+      watch_write_checked(n, WP_ENABLE, 32'(all_on));
+      wait_lane_cycles(n, 20);
+    end
+    if (window_switches < 4 * LANES || window_before == 0) begin
+      miss($sformatf("%0d enable writes were seen to land, and %0d cycles showed the settings before a write",
+                     window_switches, window_before));
+    end
+  endtask
+
+  // a strobe at one of the first four edges after the reset, and an access in the first apb_clk cycle
+  task automatic lane_reset_edges(int n, int edge_number, bit write);
+    bit [11:0] base = 12'h100 * (n + 1);
+    bit [31:0] data;
+    bit [31:0] captures;
+    bit [31:0] overruns;
+    bit        error;
+    bit        aborted;
+    bit        written;
+
+    lane_reset_assert(n);
+    wait_lane_cycles(n, 6 + n);
+    fork
+      begin
+        wait_lane_cycles(n, 1);
+        #0.1;
+        lane_rst_n[n] = 1'b1;
+        lane_quiet[n] = 1000;
+        if (edge_number > 1) begin
+          wait_lane_cycles(n, edge_number - 1);
+        end
+        forced_strobes[n] = 1;
+      end
+      begin
+        wait (lane_rst_n[n] === 1'b1);
+        if (write) begin
+          apb_transfer(1'b1, base + 12'(WP_SELECT), 32'h15, data, error, aborted);
+          written = !error && !aborted;
+        end else begin
+          apb_transfer(1'b0, base + 12'(LANE_STATUS), 32'h0, data, error, aborted);
+          if (!error && data != 32'h1) begin
+            miss($sformatf("lane %0d status %08h in the first access after its reset, expected armed", n, data));
+          end
+        end
+      end
+    join
+
+    wait_lane_cycles(n, 10);
+    lane_read(n, CAPTURE_COUNT, captures);
+    lane_read(n, OVERRUN_COUNT, overruns);
+    if (captures != 0 || (edge_number < 3 && overruns != 0) || (edge_number == 3 && overruns > 1)
+        || (edge_number == 4 && overruns != 1)) begin
+      miss($sformatf("lane %0d counts %0d captures and %0d overruns for a strobe at edge %0d after its reset",
+                     n, captures, overruns, edge_number));
+    end
+    if (write) begin
+      lane_read(n, WP_SELECT, data);
+      if (data != (written ? 32'h15 : 32'h0)) begin
+        miss($sformatf("lane %0d WP_SELECT reads %08h after a %s write in the first cycle after its reset",
+                       n, data, written ? "completed" : "refused"));
+      end
+      if (written) begin
+        model_write(base + 12'(WP_SELECT), 32'h15);
+      end
+    end
+    strobes_seen[n] = int'(overruns);
+    lane_quiet[n] = 0;
+  endtask
+
+  task automatic run_reset_edges();
+    bit [31:0] data;
+    bit        error;
+    bit        aborted;
+    int        start_count;
+    int        old_before;
+    bit [31:0] old_value = 32'h1234_5678;
+    bit [31:0] new_value = 32'hCAFE_0001;
+
+    // every lane reset alone in mid-traffic
+    ready_mode = READY_RANDOM;
+    configure(8'hFF, 16'd150);
+    lanes_periodic(8, TAP_DRIFT);
+    wait_snapshots(snapshots_done + 2, 3000.0, "before the resets");
+    for (int n = 0; n < LANES; n++) begin
+      #(29.0 * (n + 1));
+      lane_reset_edges(n, 1 + n % 4, n % 2 == 1);
+    end
+    wait_snapshots(snapshots_done + 3, 3000.0, "after the resets");
+    stop_strobes();
+    wait_quiet(600.0, 4000.0);
+
+    // lane 4 is drained last, so a reset after the load leaves its chain waiting to start
+    reg_write(SWEEP_TIMEOUT, 32'h0);
+    ready_mode = READY_HIGH;
+    expect_loaded = 8'hFF;
+    expect_all_delivered = 1'b1;
+    old_before = old_captures_seen;
+    start_count = snapshots_done;
+    strobe_lanes(8'hFF);
+    #(40.0);
+    lane_reset_assert(4);
+    wait_lane_cycles(4, 6);
+    lane_reset_release(4);
+    wait_snapshots(start_count + 1, 3000.0, "lane reset after the load");
+    if (old_captures_seen == old_before) begin
+      miss("lane 4 did not deliver the capture loaded before its reset");
+    end
+    wait_quiet(300.0, 3000.0);
+    strobe_lanes(8'hFF);
+    wait_snapshots(start_count + 2, 3000.0, "after the lane reset at the load");
+    wait_quiet(300.0, 3000.0);
+    expect_loaded = -1;
+    expect_all_delivered = 1'b0;
+
+    // a lane reset of one lane_clk cycle cuts a write, which leaves the new value or the reset value
+    reg_write(12'h200 + 12'(WP_VALUE_LO), old_value);
+    fork
+      begin
+        apb_transfer(1'b1, 12'h200 + 12'(WP_VALUE_LO), new_value, data, error, aborted);
+        if (!error) begin
+          miss("a lane write cut by a one-cycle lane reset completed without apb_pslverr");
+        end
+      end
+      begin
+        #(apb_period * 2.5);
+        wait_lane_cycles(1, 1);
+        #0.1;
+        lane_rst_n[1] = 1'b0;
+        lane_epoch[1]++;
+        strobes_seen[1] = 0;
+        record_pending[1] = 1'b0;
+        watch_clear(1);
+        wp_holdoff[1] = 3;
+        wait_lane_cycles(1, 1);
+        #0.1;
+        lane_rst_n[1] = 1'b1;
+      end
+    join
+    #(100.0);
+    lane_read(1, WP_VALUE_LO, data);
+    if (data != 32'h0 && data != new_value) begin
+      miss($sformatf("lane 1 WP_VALUE_LO reads %08h after a cut write of %08h", data, new_value));
+    end
+    wp_value_staged[1][0][31:0] = data;
+
+    // a swp_clk reset over one edge cuts an engine read
+    fork
+      begin
+        apb_transfer(1'b0, SNAPSHOT_COUNT, 32'h0, data, error, aborted);
+        if (!error) begin
+          miss("an engine read cut by a one-cycle swp_clk reset completed without apb_pslverr");
+        end
+      end
+      begin
+        #(apb_period * 2.5);
+        swp_reset_assert();
+        swp_reset_release();
+      end
+    join
+    wait_bucket_clear();
+    reg_check(LANE_ENABLE, 32'h0);
+    configure(8'hFF, 16'd64);
+    strobe_lanes(8'hFF);
+    wait_snapshots(snapshots_done + 1, 3000.0, "after the one-cycle swp_clk reset");
+    wait_quiet(300.0, 3000.0);
+    check_buffers_free("after the reset edges");
+    for (int n = 0; n < LANES; n++) begin
+      check_lane_counts(n, 1'b1);
+    end
+  endtask
+
+  // A lane reset falls ever closer to the end of a read. Once the reset falls before the edge
+  // that raises apb_pready, the read must end with apb_pslverr.
+  task automatic run_reset_window();
+    bit [11:0] address = 12'h700 + 12'(WP_VALUE_LO);
+    bit [31:0] pattern;
+    bit [31:0] data;
+    bit        error;
+    bit        aborted;
+    realtime   begin_time;
+    realtime   end_time;
+    realtime   reset_time;
+    realtime   length;
+
+    reg_write(address, 32'h0);
+    @(posedge apb_clk);
+    begin_time = $realtime;
+    apb_transfer(1'b0, address, 32'h0, data, error, aborted);
+    length = $realtime - apb_delay - begin_time;
+
+    for (real lead = 40.0; lead >= 0.0; lead -= 2.5) begin
+      pattern = $urandom() | 32'h1;
+      reg_write(address, pattern);
+      @(posedge apb_clk);
+      begin_time = $realtime;
+      fork
+        begin
+          apb_transfer(1'b0, address, 32'h0, data, error, aborted);
+          end_time = $realtime - apb_delay;
+        end
+        begin
+          #(length - lead);
+          reset_time = $realtime;
+          lane_rst_n[6] = 1'b0;
+          lane_epoch[6]++;
+          strobes_seen[6] = 0;
+          record_pending[6] = 1'b0;
+          watch_clear(6);
+          wp_holdoff[6] = 3;
+        end
+      join
+      if (!error && end_time - reset_time > 3.0 * apb_period) begin
+        miss($sformatf("a read completed without apb_pslverr %0.1f ns after lane 6 entered reset", end_time - reset_time));
+      end else if (!error && data != pattern) begin
+        miss($sformatf("a read completed without apb_pslverr returned %08h, expected %08h from before the reset", data, pattern));
+      end
+      wait_lane_cycles(6, 4);
+      lane_rst_n[6] = 1'b1;
+      lane_quiet[6] = 6;
+      #(60.0);
+    end
+  endtask
+
   // Every bench variable is set at time zero, because gate-level runs start them at random values.
   function automatic void initialize();
     misses = 0;
@@ -1961,6 +2483,27 @@ module sce_tb;
     absent_seen = 0;
     apb_busy = 1'b0;
     apb_accesses = 0;
+    ready_period = 2;
+    mask_values.delete();
+    mask_from.delete();
+    mask_until.delete();
+    mask_check = 1'b0;
+    mask_window_ns = 0.0;
+    window_before = 0;
+    window_switches = 0;
+    for (int n = 0; n < LANES; n++) begin
+      wp_window[n] = 1'b0;
+      wp_switched[n] = 1'b0;
+      wp_enable_next[n] = '0;
+      for (int w = 0; w < W; w++) begin
+        wp_select_next[n][w] = '0;
+        wp_value_next[n][w] = '0;
+        wp_mask_next[n][w] = '0;
+        wp_select_staged_next[n][w] = '0;
+        wp_value_staged_next[n][w] = '0;
+        wp_mask_staged_next[n][w] = '0;
+      end
+    end
   endfunction
 
   // main
@@ -1996,6 +2539,10 @@ module sce_tb;
       "lane_reset": run_lane_reset();
       "swp_reset": run_swp_reset();
       "other_resets": run_other_resets();
+      "sweep_races": run_sweep_races();
+      "watch_races": run_watch_races();
+      "reset_edges": run_reset_edges();
+      "reset_window": run_reset_window();
       default: miss({"unknown test ", test_name});
     endcase
     if (snapshot_lines.size() != 0) begin
