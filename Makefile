@@ -132,7 +132,7 @@ TOP_CONSTRAINTS := $(TOP_SDC) constraints/sce_top.common.sdc
 $(eval $(call inputs,$(TOP)/1_floorplan,$(TOP_NETLIST) $(TOP_CONSTRAINTS) $(TOP_SETTINGS) \
 	flow/top/floorplan.tcl flow/top/pdn.tcl pins/cluster_order.tcl))
 $(eval $(call inputs,$(TOP)/2_scan,$(TOP)/1_floorplan.odb $(TOP_SETTINGS) flow/scan_swap.tcl))
-$(eval $(call inputs,$(TOP)/3_global_place,$(TOP)/2_scan.odb $(TOP_CONSTRAINTS) $(TOP_SETTINGS) flow/global_place.tcl))
+$(eval $(call inputs,$(TOP)/3_global_place,$(TOP)/2_scan.odb $(TOP_CONSTRAINTS) $(TOP_SETTINGS) flow/top/global_place.tcl))
 $(eval $(call inputs,$(TOP)/4_detail_place,$(TOP)/3_global_place.odb $(TOP_CONSTRAINTS) $(TOP_SETTINGS) flow/detail_place.tcl))
 
 $(TOP)/1_floorplan.odb $(TOP)/1_floorplan.def &: $(TOP)/1_floorplan.sum
@@ -142,7 +142,7 @@ $(TOP)/2_scan.odb $(TOP)/2_scan.def &: $(TOP)/2_scan.sum
 	$(call run_layout,$(TOP_ENV),flow/scan_swap.tcl,$(TOP)/logs/2_scan.log)
 
 $(TOP)/3_global_place.odb $(TOP)/3_global_place.def $(TOP)/3_global_place.v &: $(TOP)/3_global_place.sum
-	$(call run_layout,$(TOP_ENV),flow/global_place.tcl,$(TOP)/logs/3_global_place.log)
+	$(call run_layout,$(TOP_ENV),flow/top/global_place.tcl,$(TOP)/logs/3_global_place.log)
 
 $(TOP)/4_detail_place.odb $(TOP)/4_detail_place.def $(TOP)/4_detail_place.v &: $(TOP)/4_detail_place.sum
 	$(call run_layout,$(TOP_ENV),flow/detail_place.tcl,$(TOP)/logs/4_detail_place.log)

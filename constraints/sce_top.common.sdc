@@ -16,11 +16,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 *
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128}]
 
 # configuration link to the sweeper
-# The APB block requests on apb_clk and the sweeper's register target answers on swp_clk. The request passes a two-flop synchronizer and the held fields are sampled only once it is seen, so every path from the requester into the target is bounded at one swp_clk period with no hold check, in shift mode too.
+# The APB block requests on apb_clk and the sweeper's register target answers on swp_clk. The request passes a two-flop synchronizer and the held fields are sampled only once it is seen, so the paths from the requester into the target's D inputs are bounded at one swp_clk period with no hold check. Scan paths into SI are timed as usual.
 set requester_cells [get_cells {u_apb.target*.u_source.cfg_req* u_apb.link_*}]
-set engine_target_cells [get_cells {u_sweeper.u_regs.u_cfg_target.*}]
-set_max_delay 1176 -ignore_clock_latency -from $requester_cells -to $engine_target_cells
-set_false_path -hold -from $requester_cells -to $engine_target_cells
+set engine_target_inputs [get_pins {u_sweeper.u_regs.u_cfg_target.*/D}]
+set_max_delay 1176 -ignore_clock_latency -from $requester_cells -to $engine_target_inputs
+set_false_path -hold -from $requester_cells -to $engine_target_inputs
 
 # configuration link to the lanes
 # The lanes take the request on lane_clk behind their own synchronizer. Of the 1250 ps allowed from the requester to the first lane register, 950 ps are the top's and 300 ps the lane's.
@@ -30,9 +30,11 @@ set_false_path -hold -to $lane_link_pins
 
 # acknowledge and read data back to apb_clk
 # cfg_ack of the sweeper and of every lane passes a two-flop synchronizer in its requester, and cfg_rdata is held while cfg_ack is high. The bound of 2000 ps holds the lane's own clock tree and its 300 ps as well as the spine.
+# The sweeper's answer is taken on apb_clk by the requester's synchronizer and the collected read data. Its paths back into its own swp_clk logic and its scan paths are timed as usual.
 set answer_cells [get_cells {u_sweeper.u_regs.u_cfg_target.cfg_ack* u_sweeper.u_regs.u_cfg_target.cfg_rdata*}]
-set_max_delay 2000 -ignore_clock_latency -from $answer_cells
-set_false_path -hold -from $answer_cells
+set answer_inputs [get_pins {u_apb.collected*/D u_apb.target*.u_source.u_ack_sync.stage*/D}]
+set_max_delay 2000 -ignore_clock_latency -from $answer_cells -to $answer_inputs
+set_false_path -hold -from $answer_cells -to $answer_inputs
 set lane_answer_pins [get_pins {u_lane_*/cfg_ack u_lane_*/cfg_rdata*}]
 set_max_delay 2000 -ignore_clock_latency -through $lane_answer_pins
 set_false_path -hold -through $lane_answer_pins

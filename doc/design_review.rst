@@ -7,8 +7,11 @@ step: area and pin counts against the floorplan, timing budgets across the
 level boundary and the corners, the clock and power plans, and the design's
 own hazards. Only faults that could be shown with a failing case were
 reported. Later changes to the architecture were reviewed on the same
-terms, which gave R15 to R19. Each fix below is part of the Specification
-and the Interface.
+terms, which gave R15 to R19. R20 to R24 were found by reading the reports
+of the first full pass through layout and sign-off (lane R3, top R5), and
+R25 to R29 by a review of the second top floorplan before it was built.
+Each fix below is part of the Specification and the Interface, or of the
+constraints and layout scripts where it names them.
 
 .. list-table::
    :header-rows: 1
@@ -195,3 +198,103 @@ and the Interface.
        ``taken`` and acknowledged through a synchronizer.
      - +test=lane_reset (reset at the transfer, strobe in the first cycle
        after the reset ends)
+   * - R20
+     - The hold false path from the lane's shadow registers applied in
+       shift mode too, where each shadow register shifts into the next
+       flop's SI, so the hold of 1,568 scan paths was never checked. On lane
+       R3 with the path narrowed, ``u_capture.g_shadow[1].word[30]/SI``
+       misses hold by 0.65 ps at SS and 1.39 ps at FF. The top's exceptions
+       from the sweeper's answer registers and from the APB requester did the
+       same, and the answer exception also covered the sweeper target's own
+       swp_clk paths.
+     - high
+     - Every cell-list exception ends at the D inputs of the registers that
+       its reason covers (the chain's registers in the lane, the requester's
+       synchronizer and collected read data and the sweeper target at the
+       top). Scan paths are timed as usual in both modes.
+     - lane sign-off slack in both modes (lane R5), top sign-off slack
+   * - R21
+     - The top's ``lane_rst_n_N`` also feeds the APB block's reset observer
+       in the spine, but the lane pin lay on M5 under the lane's M1 to M6
+       obstruction at the die edge, so the wire had no legal way up to M7
+       (one track of overflow at each such port, shorts at lanes 0 to 3 in
+       top R5).
+     - high
+     - The lane pin stays on M5 with no other M5 pin on the next track,
+       reaches 1 um into the lane, and has an M6 window of 3.0 x 1.2 um kept
+       free above it. The lane's abstract has that window and the pin's
+       track cut out of its cover, so the top climbs V5, M6 and V6 to M7.
+     - top global route without overflow, top lvs
+   * - R22
+     - ``wp_hit`` met setup by 8.9 ps (flat, SS) and by 0.2 ps in the lane
+       alone, although a single register drives it. The hit register stood
+       about 40 um from its pin (8.2 fF of wire, 128 ps slew), and hold
+       repair had added five buffers, 162 ps more than SS needs. The flow read
+       its constraints before the stage's parasitics were set, so the mean
+       arrival in the hold budget came from a layout without wires.
+     - medium
+     - The hit registers are placed at their pins before detailed
+       placement, and every stage reads its constraints again once its
+       parasitics are set.
+     - lane sign-off slack (lane R5)
+   * - R23
+     - In shift mode the lanes' ``scan_clk`` pins hung on a chain of repair
+       buffers (lane 5 at 286 ps, lane 3 at 637 ps), because scan_clk is no
+       clock in functional mode and repair buffered it as data. Flat shift
+       hold missed by 305 ps at SS (8,766 endpoints).
+     - high
+     - The net is kept from repair, and the clock tree stage builds a
+       balanced branch to the eight pins (a root, a middle, two pair and four
+       column buffers) against the top's registers less the lane's own
+       insertion, with delay buffers at the root where it comes early.
+     - flat timing, shift mode, SS, TT and FF
+   * - R24
+     - The top's hold buffers took 12.9% of its cell area against 10%.
+     - medium
+     - Reported by endpoint group and fixed at the largest group's cause
+       (see the run records).
+     - top hold-buffer share from the final database
+   * - R25
+     - Moving the core M5 stripes to clear the west edge would have left
+       both pair channels without a stripe: pdngen drops a stripe inside
+       the 1.08 um macro halo, and the rows there would have had no supply.
+     - high
+     - Channel widths and the stripe offset are set together: first
+       channel 5.04 um, pair channels 5.184 um, east channel 5.128 um, and
+       stripes every 5.4 um from 4.6 um land at 377.2, 398.8, 420.4 and
+       452.8 um, at least 1.5 um from any macro pin.
+     - top grid check, top ir
+   * - R26
+     - Snapping register files to the M5 grid would have left 8 nm gaps
+       between back-to-back pairs, which the floorplan check rejects, and
+       an on-pin V4 is illegal anyway because its M4 pad comes within 0.065
+       um of the macro's M4 obstruction.
+     - high
+     - Pairs abut exactly, pins are reached on M4 from the channel, and
+       only the y grid (0.048 um) and the one-track lift of facing columns
+       are kept.
+     - floorplan check in CI
+   * - R27
+     - The outline has almost no margin: the die is 14 um2 under 77,000
+       and the lane 14 um2 under 7,000, so one more spine row or lane step
+       would break a goal.
+     - medium
+     - The spine height and the lane outline are frozen with the die. Any
+       need for more spine tracks is met inside the spine.
+     - die_area_um2 goals at both levels
+   * - R28
+     - A macro grid with one pitch for both masters keeps its stripes 1.5
+       um from the pin edge in both orientations only for some pitches. The
+       stock 2.7 um put a stripe 1.148 um from an MY register file's pins.
+     - medium
+     - Stripes at 1.5 um and then every 4 um: 1.5 and 5.5 um on a register
+       file, and 1.5, 5.5, 9.5 and 13.5 um on a capture buffer.
+     - top routing and drc
+   * - R29
+     - The cut in the lane's M5 cover was as wide as the pin, so the top's
+       via pad would stand at no spacing from the wide cover, which needs
+       0.072 um.
+     - medium
+     - The cut is the pin's width plus 0.072 um each side (0.168 um), and no
+       other M5 pin stands on the next track.
+     - top routing and drc

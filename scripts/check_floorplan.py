@@ -83,7 +83,8 @@ class Def:
             if layer and place:
                 box = [float(v) / self.units for v in layer.groups()[1:]]
                 x, y = float(place.group(2)) / self.units, float(place.group(3)) / self.units
-                pin.update(layer=layer.group(1), x=x + (box[0] + box[2]) / 2, y=y + (box[1] + box[3]) / 2)
+                pin.update(layer=layer.group(1), x=x + (box[0] + box[2]) / 2, y=y + (box[1] + box[3]) / 2,
+                           box=(x + box[0], y + box[1], x + box[2], y + box[3]))
             self.pins.setdefault(name, pin)
         self.blockages = []
         for statement in self.section(text, "BLOCKAGES"):
@@ -127,15 +128,16 @@ def flow_settings(level):
     }
 
 
+# a pin lies on the edge that its shape touches, since a pin may reach into the die
 def edge_of(pin, die, tolerance=0.1):
-    x, y = pin["x"], pin["y"]
-    if abs(y - die[3]) < tolerance:
+    x0, y0, x1, y1 = pin.get("box", (pin["x"], pin["y"], pin["x"], pin["y"]))
+    if abs(y1 - die[3]) < tolerance:
         return "north"
-    if abs(y - die[1]) < tolerance:
+    if abs(y0 - die[1]) < tolerance:
         return "south"
-    if abs(x - die[0]) < tolerance:
+    if abs(x0 - die[0]) < tolerance:
         return "west"
-    if abs(x - die[2]) < tolerance:
+    if abs(x1 - die[2]) < tolerance:
         return "east"
     return "inside"
 

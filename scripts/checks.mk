@@ -83,9 +83,11 @@ targets-clocks: $(LANE)/$(FINAL_STAGE).odb $(TOP)/$(FINAL_STAGE).odb
 		REPORT=$(CHECKS)/top_clocks.tsv $(LAYOUT_TOOL) -exit scripts/targets_clocks.tcl
 
 # flat timing across the hierarchy, both modes, slow and fast
+# Sign-off extracts at SS and FF. The kit has one set of RC rules, so the
+# typical corner reads the SS parasitics.
 targets-flat: $(LANE)/$(FINAL_STAGE).v $(TOP)/$(FINAL_STAGE).v
-	status=0; for mode in func shift; do for corner in slow fast; do \
-		case $$corner in slow) rc=SS;; fast) rc=FF;; esac; \
+	status=0; for mode in func shift; do for corner in slow typical fast; do \
+		case $$corner in slow|typical) rc=SS;; fast) rc=FF;; esac; \
 		top_spef=$(if $(TOP_SPEF),$(TOP_SPEF),$(TOP_SPEF_DIR)/$$rc.spef); \
 		env MODE=$$mode CORNER=$$corner SDC_FILE=constraints/sce_top.$$mode.sdc \
 			LANE_NETLIST=$(LANE)/$(FINAL_STAGE).v TOP_NETLIST=$(TOP)/$(FINAL_STAGE).v \

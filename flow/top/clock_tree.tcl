@@ -157,6 +157,121 @@ puts [format "sram clock lead: least %.1f ps, most %.1f ps, target %d ps, %d del
 
 report_clock_tree {swp_clk xbar_clk apb_clk} $lane_latency
 
+# lane scan clocks
+# In shift mode each lane takes scan_clk on a pin of its own, through its
+# clock mux onto its lane_clk tree. The lane's model marks no clock there,
+# so the tree builder finds no sink, and repair would buffer the net as data.
+# The eight pins get a branch of their own, kept from repair: a buffer
+# between the north and south lane of each column, one between each pair
+# of columns, one in the middle and a root at the port. Like the lanes'
+# swp_clk pins, the branch is balanced against the top's registers with the
+# lane's own insertion behind the pin, which delay buffers at the root add.
+set dbu [$block getDbUnitsPerMicron]
+set scan_latency [lane_clock_latency $::env(LANE_VIEWS)/sce_lane_slow.lib lane_clk]
+set scan_port [$block findBTerm scan_clk]
+set scan_net [$scan_port getNet]
+$scan_net setDoNotTouch 0
+set scan_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sce_lane"} {
+    set pin [$inst findITerm scan_clk]
+    dict set scan_pins [$inst getName] $pin
+  }
+}
+if {[dict size $scan_pins] != 8} {
+  error "lane scan clocks: [dict size $scan_pins] lane pins found"
+}
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc branch_buffer {name master x y input loads} {
+  global block db
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+set columns {}
+dict for {name pin} $scan_pins {
+  lassign [pin_center $pin] x y
+  dict lappend columns [expr {round($x)}] $pin
+}
+set column_xs [lsort -integer [dict keys $columns]]
+if {[llength $column_xs] != 4} {
+  error "lane scan clocks: lane pins in [llength $column_xs] columns"
+}
+set spine_middle [expr {round([tcl::mathop::+ {*}[lmap pin [dict values $scan_pins] {lindex [pin_center $pin] 1}]] / 8.0)}]
+set root_x [lindex [pin_center [lindex [$scan_port getBPins] 0]] 0]
+set root_net [odb::dbNet_create $block clknet_scan_lanes_root]
+$root_net setSigType CLOCK
+set middle_x [expr {([lindex $column_xs 0] + [lindex $column_xs 3]) / 2}]
+set middle_net [branch_buffer clkbuf_scan_lanes_middle $cts_root_buffer $middle_x $spine_middle $root_net {}]
+foreach pair {0 1} {
+  set left [lindex $column_xs [expr {2 * $pair}]]
+  set right [lindex $column_xs [expr {2 * $pair + 1}]]
+  set pair_net [branch_buffer clkbuf_scan_lanes_pair_$pair $cts_root_buffer [expr {($left + $right) / 2}] $spine_middle $middle_net {}]
+  foreach x [list $left $right] {
+    branch_buffer clkbuf_scan_lanes_column_[lsearch $column_xs $x] [lindex $cts_buffers 1] $x $spine_middle $pair_net [dict get $columns $x]
+  }
+}
+set root [odb::dbInst_create $block [$db findMaster $cts_root_buffer] clkbuf_scan_lanes_root]
+[$root findITerm A] connect $scan_net
+[$root findITerm Y] connect $root_net
+$root setLocation [expr {round($root_x + 4 * $dbu)}] $spine_middle
+$root setPlacementStatus PLACED
+
+# The branch is timed with scan_clk as a clock, which the functional
+# constraints of this session hold at 0.
+unset_case_analysis [get_ports scan_clk]
+create_clock -name scan_branch -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_branch]
+proc scan_branch_arrival {} {
+  estimate_parasitics -placement
+  lassign [arrival_spread [lane_clock_pins scan_clk]] count low mean high
+  list $low $mean $high
+}
+set top_pins {}
+foreach clock {swp_clk xbar_clk apb_clk} {
+  lappend top_pins {*}[register_clock_pins $clock]
+}
+lassign [arrival_spread $top_pins] count low top_mean high
+set scan_target [expr {$top_mean - $scan_latency}]
+set scan_delays 0
+lassign [scan_branch_arrival] low mean high
+while {$mean < $scan_target - 10} {
+  if {$scan_delays == 12} {
+    error [format "lane scan clocks: %.1f ps against %.1f ps after %d delay buffers" $mean $scan_target $scan_delays]
+  }
+  set delay [branch_buffer clkbuf_scan_lanes_delay_$scan_delays $cts_delay_buffer [expr {$root_x + 6 * $dbu}] $spine_middle $root_net {}]
+  set middle_input [[$block findInst clkbuf_scan_lanes_middle] findITerm A]
+  $middle_input disconnect
+  $middle_input connect $delay
+  set root_net $delay
+  incr scan_delays
+  lassign [scan_branch_arrival] low mean high
+}
+puts [format "lane scan clocks: pins %.1f to %.1f ps, mean %.1f ps, target %.1f ps (top registers %.1f ps less %.1f ps in the lane), %d delay buffers" \
+  $low $high $mean $scan_target $top_mean $scan_latency $scan_delays]
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_scan_lanes_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
+
 detailed_placement
 check_placement -verbose
 

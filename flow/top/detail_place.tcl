@@ -21,6 +21,10 @@ foreach port [$block getBTerms] {
   }
 }
 buffer_ports -buffer_cell $port_buffer
+
+# scan_clk is no clock in functional mode, so repair would buffer its long
+# net to the lanes as data. The clock tree stage builds that branch.
+[[$block findBTerm scan_clk] getNet] setDoNotTouch 1
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if {$net == "NULL" || [$port getName] in $clock_port_names || [llength [$net getITerms]] != 1} {

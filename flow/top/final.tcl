@@ -24,4 +24,5 @@ source $platform_dir/setRC.tcl
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
 write_spef $::env(RESULTS_DIR)/6_final.spef
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+read_modes $scene_corners
 report_stage 6_final

@@ -61,10 +61,11 @@ if {[dict size $lanes] != 8} {
 }
 
 # compressor macros
-# West to east: bucket column (pins west, facing the spine), history
-# copies 0 and 1 facing one channel, copies 2 and 3 facing the next, then
-# the two capture buffers facing the last channel at the east edge. Pairs
-# abut back to back. Pins are on the west edge in R0 and on the east in MY.
+# West to east: the bucket column (pins west, facing the spine), history
+# copies 0 and 1 facing one channel, copies 2 and 3 facing the next, and the
+# two capture buffers stacked in one column with their pins east, facing the
+# die edge and the stream ports. Pins are on the west edge in R0 and on the
+# east in MY.
 set regfile_columns {}
 set capture_buffers {}
 foreach inst [$block getInsts] {
@@ -96,35 +97,36 @@ set regfile_height [expr {double([$regfile getHeight]) / $dbu}]
 set buffer_width [expr {double([$buffer getWidth]) / $dbu}]
 set buffer_height [expr {double([$buffer getHeight]) / $dbu}]
 set compressor_x [expr {4 * $lane_width}]
-# The first channel is the mouth through which every wire between the spine
-# and the macros turns north or south, so it takes what the three pin
-# channels between the macro pairs leave.
+
+# Macro pins are 24 nm squares at the edge, on a 0.144 um pitch from 0.06 um
+# above the origin, so origins on the 0.048 um grid put them on M4 tracks.
+# Facing columns are one M4 track apart in y, so that their pins never share
+# a track and each pin's wire can cross the channel.
+set grid 0.048
+set column_bottom [expr {floor(($die_height - 4 * $regfile_height) / 2 / $grid) * $grid}]
+set buffer_bottom [expr {floor(($die_height - 2 * $buffer_height) / 2 / $grid) * $grid}]
+
 set channel $pair_channel_width
-set first_channel [expr {$compressor_width - 5 * $regfile_width - 2 * $buffer_width - 3 * $channel}]
-set first_channel [expr {floor($first_channel / 0.054) * 0.054}]
-puts [format "compressor channels: first %.3f um, pairs %.3f um" $first_channel $channel]
-# Column bottoms sit on a 2.16 um step, which puts row edges and the M4
-# pins on their grids. Columns are centred on the die so that both ends of
-# every channel have 15 um of rows, above the 14 um that gets a tap.
-set column_bottom [expr {floor(($die_height - 4 * $regfile_height) / 2 / 2.16) * 2.16}]
-set buffer_bottom [expr {floor(($die_height - $buffer_height) / 2 / 2.16) * 2.16}]
+set east_channel $east_channel_width
+set macros_width [expr {5 * $regfile_width + $buffer_width}]
+set first_channel [expr {$compressor_width - $macros_width - 2 * $channel - $east_channel}]
+puts [format "compressor channels: first %.3f um, pairs %.3f um, east %.3f um" $first_channel $channel $east_channel]
 
 set x [expr {$compressor_x + $first_channel}]
-foreach {column orientation} {bucket R0 history_0 MY history_1 R0 history_2 MY history_3 R0} {
+foreach {column orientation lift} {bucket R0 0 history_0 MY 0 history_1 R0 1 history_2 MY 0 history_3 R0 1} {
   dict for {bank inst} [dict get $regfile_columns $column] {
-    place_macro -macro_name [$inst getName] -orientation $orientation -exact \
-      -location [list $x [expr {$column_bottom + $bank * $regfile_height}]]
+    set y [expr {$column_bottom + $bank * $regfile_height + $lift * $grid}]
+    place_macro -macro_name [$inst getName] -orientation $orientation -exact -location [list $x $y]
   }
   set x [expr {$x + $regfile_width}]
   if {$orientation eq "MY"} {
     set x [expr {$x + $channel}]
   }
 }
-place_macro -macro_name [lindex $capture_buffers 0] -orientation MY -exact \
-  -location [list $x $buffer_bottom]
-set x [expr {$die_width - $buffer_width}]
-place_macro -macro_name [lindex $capture_buffers 1] -orientation R0 -exact \
-  -location [list $x $buffer_bottom]
+foreach name $capture_buffers slot {0 1} {
+  place_macro -macro_name $name -orientation MY -exact \
+    -location [list $x [expr {$buffer_bottom + $slot * $buffer_height}]]
+}
 
 # cluster ports
 # Each port is placed on the die edge right over the lane pin it feeds, on
@@ -156,15 +158,17 @@ foreach port [get_ports *] {
     lappend west_ports $name
   }
 }
-set_io_pin_constraint -pin_names $west_ports -region left:[expr {$spine_bottom + 1}]-[expr {$spine_top - 1}]
+set_io_pin_constraint -pin_names $west_ports -region left:[expr {$spine_bottom + 0.3}]-[expr {$spine_top - 0.3}]
 set_io_pin_constraint -pin_names $east_ports -region right:*
-# The 386 west ports get 18.5 um of edge, so they may take every track.
+# The 386 west ports get 19.9 um of edge, so they may take every track.
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
 
 # xbar pipeline
 # The first register stands about 110 um from the west edge and the second
 # at the west side of the compressor block, which splits the run across the
-# die into wires that a 1 GHz stage can cross.
+# die into wires that a 1 GHz stage can cross. The second stage spreads over
+# the spine's last 30 um, since 12 um left its 512 wires the densest spot
+# of the spine's east end.
 proc spine_region {name x_low x_high cells} {
   global block spine_bottom spine_top
   set region [odb::dbRegion_create $block $name]
@@ -179,7 +183,7 @@ proc spine_region {name x_low x_high cells} {
 set first_stage [get_cells -of_objects [get_fanout -from [get_ports xbar_in*] -endpoints_only]]
 set second_stage [get_cells -of_objects [get_fanin -to [get_ports xbar_out*] -startpoints_only]]
 spine_region xbar_first 104 116 $first_stage
-spine_region xbar_second [expr {$compressor_x - 12}] $compressor_x $second_stage
+spine_region xbar_second [expr {$compressor_x - 30}] $compressor_x $second_stage
 
 # taps
 # Rows stop 1.35 um short of a macro's top and bottom, one row more than

@@ -14,49 +14,28 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# Each lane_rst_n port feeds its lane and the APB block's observer in the
-# spine. Port and lane pin lie on M5 at the die edge under the lane's M6
-# obstruction, so the wire to the spine has no legal way up to M7 and keeps
-# one gcell of overflow at the port. That overflow is let through. Up to
-# five other gcells one track over are left to the detailed router and
-# named in the log, and any more fail the stage.
+# Detailed routing starts only from a global route without overflow. A
+# route with overflow is kept beside the stage for a look and fails it.
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/6_1_congestion.rpt -verbose
-set reset_nets {}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name == sce_lane" *] -filter "name == lane_rst_n"] {
-  lappend reset_nets [get_full_name [get_nets -of_objects $pin]]
-}
-foreach port [get_ports lane_rst_n_*] {
-  lappend reset_nets [get_full_name [get_nets -of_objects $port]]
-}
 set channel [open $::env(REPORTS_DIR)/6_1_congestion.rpt]
 set overflow 0
-set other {}
 set sources {}
 foreach line [split [read $channel] \n] {
   regexp {^\s*srcs:(.*)$} $line -> sources
   if {[regexp {congestion:(\d+)} $line -> excess]} {
     incr overflow
-    set nets [lmap source $sources {regsub {^net:} $source {}}]
-    if {[llength [lmap net $nets {if {$net in $reset_nets} continue; set net}]] == 0} {
-      continue
-    }
-    if {$excess > 1} {
-      error "global route: $excess tracks over on {$nets}"
-    }
-    lappend other $nets
+    puts "global route: $excess tracks over on {$sources}"
   }
 }
 close $channel
-foreach nets $other {
-  puts "global route: one track over on {$nets}"
+if {$overflow > 0} {
+  write_db $::env(RESULTS_DIR)/6_1_global_route_overflow.odb
+  error "global route: $overflow gcells over capacity"
 }
-if {[llength $other] > 5} {
-  error "global route: [llength $other] gcells over capacity beside the lane_rst_n ports"
-}
-puts "global route: $overflow gcells over capacity, [llength $other] of them beside the lane_rst_n ports"
 
 # repair on routed estimates
 estimate_parasitics -global_routing
+read_modes $scene_corners
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental

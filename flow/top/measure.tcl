@@ -121,6 +121,7 @@ set report_clocks {lane_clk_0 lane_clk_1 lane_clk_2 lane_clk_3 lane_clk_4 lane_c
 
 proc report_stage {stage} {
   global report_clocks
+  file mkdir $::env(REPORTS_DIR)
   set out [open $::env(REPORTS_DIR)/$stage.slack.tsv w]
   puts $out "scene\tclock\tsetup_wns\tsetup_tns\tsetup_failing\thold_wns\thold_tns\thold_failing"
   foreach scene [sta::scenes] {

@@ -13,6 +13,7 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+read_modes $scene_corners
 report_worst_slack -max
 report_worst_slack -min
 

@@ -10,8 +10,15 @@ proc block_libs {corner} {
 set place_density 0.55
 
 # floorplan
-# Each pin channel between facing macro columns is 96 M5 tracks wide.
-set pair_channel_width 5.184
+# The pin channels between facing macro columns and the east channel, which
+# takes the capture buffers' pins and the east ports, keep just over the
+# floorplan's 5 um. The first channel, through which every wire between the
+# spine and the macros turns, takes the rest of the compressor's width
+# (5.488 um). With the core M5 stripes every 5.4 um from 4.8 um, one pair
+# lands in every channel at least 1.5 um from the macro pins (377.4, 399.0,
+# 420.6 and 453.0 um).
+set pair_channel_width 5.016
+set east_channel_width 5.016
 
 # resizing
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
@@ -38,10 +45,13 @@ set hold_margin 10
 # routing
 # Signals take M2 to M7 and clocks M4 to M7. M8 and M9 carry only the grid.
 # The platform's 0.25 left 14 tracks of overflow in the pin channels of the
-# history columns, and 0.15 up to 3. With 0.10 above M2 there was none.
+# history columns, and 0.15 up to 3. With 0.10 above M2 there was none on the
+# first floorplan. On the outline with stacked capture buffers, 0.10 left
+# 373 tracks over on 352 gcell edges, most by one or two tracks, at the
+# spine's east end, so the reserve above M2 is halved.
 set signal_layers M2-M7
 set clock_layers M4-M7
-set route_layer_adjustments {M2 0.15 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
+set route_layer_adjustments {M2 0.10 M3 0.05 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
 # a route that has not closed in an hour will not close by running on
 set route_time_limit 3600
 
