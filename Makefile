@@ -241,11 +241,13 @@ ci: ci-function-lane ci-function-top ci-lane ci-equivalence test-check-floorplan
 # Every level from committed files to GDS and sign-off, one sign-off run at a
 # time, then the target scripts on the final databases. Each level is made in
 # a make call of its own, so that the top's GDS merge finds the lane's GDS.
+# The hand-off views come last, from the same final databases.
 signoff:
 	status=0; \
 	$(MAKE) lane-signoff || status=1; \
 	$(MAKE) top-signoff || status=1; \
 	$(MAKE) -k targets || status=1; \
+	$(MAKE) -k views || status=1; \
 	exit $$status
 
 clean-layout:
@@ -254,3 +256,4 @@ clean-layout:
 FORCE:
 
 -include flow/top.mk
+include flow/views.mk
