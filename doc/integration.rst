@@ -11,18 +11,22 @@ Interface.
 Levels and lane placement
 -------------------------
 
-The outline is about 420 x 154 um. Lanes 0 to 3 form the north row and lanes
-4 to 7 the south row, west to east, at a pitch of 80 um. The north lanes are
-placed unrotated (R0) with their tap edge on the die's north edge. The south
-lanes are mirrored about the x axis (MX), so their tap edge lies on the die's
-south edge and every lane faces the spine with its other long edge. The
-compressor block with the macros fills the east 100 um at full height.
+The outline is 454.032 x 169.56 um (76,986 um\ :sup:`2`). Lanes 0 to 3 form
+the north row and lanes 4 to 7 the south row, west to east, at a pitch of
+93.744 um, and each lane is 93.744 x 74.52 um. The north lanes are placed
+unrotated (R0) with their tap edge on the die's north edge. The south lanes
+are mirrored about the x axis (MX), so their tap edge lies on the die's south
+edge and every lane faces the 20.52 um spine with its other long edge. The
+compressor block with the macros fills the east 79.056 um at full height,
+with the two capture buffers stacked at the east edge. ``lane_rst_n`` is
+reached from M7 through a 3.0 x 1.2 um window in the lane's M6 cover above
+its M5 pin.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views below into ``build/views/`` from the final
-databases of both levels, and ``make signoff`` makes them before its
+databases of both levels, and ``make signoff`` makes them after its
 sign-off runs. They are never committed. ``build/views/manifest.txt`` names
 the commit of the checkout, the folders of the final databases and the
 checksum of every view. ``<level>`` is ``lane`` or ``top`` and ``<design>``

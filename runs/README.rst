@@ -171,8 +171,46 @@ cells leave out fill and taps.
      - 26,224
      - 7.68%
      - :doc:`route_lane`
+   * - R4
+     - GDS (93.744 x 74.52 um)
+     - not judged
+     - not judged
+     -
+     -
+     -
+     -
+     -
+     - :doc:`route_lane_outline`
+   * - R5
+     - GDS, views, whole sign-off
+     - +12.1 / 0 (flow: ``wp_hit`` -1.4)
+     - +6.6
+     -
+     - 0
+     - 4,372
+     -
+     -
+     - :doc:`route_lane_outline`
+   * - R6
+     - GDS, views, whole sign-off with record
+     - +12.1 / 0
+     - +6.6
+     -
+     - 0
+     - 4,371
+     - 26,820
+     - 8.71%
+     - :doc:`route_lane_outline`
 
-R3 is the current lane. In its whole sign-off run every check met its
+R6 is the current lane (commit 76df920). Every check of its whole sign-off
+passed in both modes; its figures are in ``runs/signoff.csv``. It misses the
+hold-buffer target: 5,050 buffers and 8.71% of the cell area against under
+8%. Of them, 2,436 hold the tap inputs for the shadow registers, whose clock
+arrives about 317 ps after lane_clk at SS behind their clock gates, later
+than the cluster's 300 ps hold, and 527 serve the shadow's scan paths that
+the narrowed exceptions now time (R20). SLVT is 7.6% of the cell area.
+
+R3 was the lane before the die-area outline. In its whole sign-off run every check met its
 limits, and the verdict is FAIL only because 22 rows of the pending list
 (``sce_*``) no longer match a failure of the lane and because
 ``runs/signoff.csv`` has no row yet. Its figures: lane_clk mean arrival 272
@@ -216,8 +254,70 @@ global-route trials of :doc:`route_top_channel`.
      - 36,948
      - 12.93%
      - :doc:`route_top_detail`, :doc:`signoff_top`, :doc:`flat_timing`
+   * - top F2a
+     - global route (over capacity)
+     - met after repair but lane_clk -15.1 (lane R5 model)
+     - met
+     - 985 gcells
+     -
+     -
+     -
+     -
+     - :doc:`floorplan_top_outline`
+   * - top F2b
+     - repair
+     - swp_clk -361.2 / -25,308, xbar_clk -78.6 / -5,685
+     - met
+     - not routed
+     -
+     -
+     -
+     -
+     - :doc:`floorplan_top_outline`
+   * - top F2c
+     - global route (over capacity)
+     - not judged
+     - not judged
+     - 2,047 gcells, 5,281 tracks
+     -
+     -
+     -
+     -
+     - :doc:`floorplan_top_outline`
+   * - top F2d
+     - clock tree (stopped)
+     - not judged
+     - not judged
+     -
+     -
+     -
+     -
+     -
+     - :doc:`floorplan_top_outline`
+   * - top F2e
+     - global route (over capacity)
+     - swp_clk +12.2, xbar_clk +0.7 (SS, after repair)
+     - +2.2 (lane_clk, FF)
+     - 359 gcells, 373 tracks
+     -
+     - 3,493
+     -
+     - 3.65% after repair
+     - :doc:`floorplan_top_outline`
+   * - top F2f
+     - global route (over capacity)
+     - as F2e
+     - as F2e
+     - 229 gcells, 171 tracks
+     -
+     - 3,493
+     -
+     - 3.65% after repair
+     - :doc:`floorplan_top_outline`
 
-Top R5 is the current top. Its flat timing reads the flow's own extraction
+Top F2f is the current top: the outline of the die-area goal (454.032 x
+169.56 um, 76,986 um\ :sup:`2`, 51.9% top utilization), not yet routed.
+Top R5 was the last routed top. Its flat timing reads the flow's own extraction
 of the top, with the shorted wires as they are, and the lane's sign-off
 extraction, so its slack figures are not sign-off figures.
 

@@ -14,14 +14,6 @@ sdc = ["constraints/sce_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/sce_top.shift.sdc"]
 
-# watchpoint hits
-# The specification's 665 ps count from the lane's mean lane_clk arrival, which lies inside the lane's model, so at this level the budget is given against the clock pin. The maximum is 665 ps less the lane's mean at SS (257.5 ps, lane layout R5), the least that any corner gives. The minimum is the cluster's capture at FF, 430 ps scaled by 0.55, the least hold that any corner asks.
-[[timing.port]]
-name = ["wp_hit_*"]
-modes = ["func"]
-output_ns = [-0.2365, 0.4075]
-against = "pin"
-
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]

@@ -1,0 +1,44 @@
+CI run time
+===========
+
+CI measured 20 to 27 minutes against its 20-minute aim, most of it in the
+top's early sign-off check on the synthesized netlist. One run of that check
+on two threads, with the machine lightly loaded, took 18.4 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - synthesis of the top
+     - about 30 s
+   * - the lane's model, exported netlist and stub Liberty
+     - about 20 s
+   * - six timing sessions (func and shift at SS, TT and FF), side by side
+     - func 20 to 25 s, shift about 85 s
+   * - exceptions audit at SS, func mode
+     - 1 min 35 s
+   * - exceptions audit at SS, shift mode
+     - 16 min 4 s
+
+.. code-block:: text
+
+   PASS exceptions 2 of 2 items passed, 1075 s
+   PASS constrained ... 1077 s
+
+The cost lies in the tap and strobe inputs, 12,296 of the top's 13,133
+ports. In shift mode they all carry an input delay on the one clock,
+scan_clk, while in func mode they are spread over the eight lane clocks.
+The timer keeps a tag for each input-delay port and hashes those of one
+clock into one bucket, so its work grows with the square of such ports per
+clock, and the audit updates timing many times. Timed by a script of the
+project's own on the exported netlist at SS (ideal clocks, one thread), the
+first full update took 48 to 67 s in shift mode as committed, 11.3 s with
+the delays of only four lanes' taps, 0.1 s with none, and 4.7 to 7.9 s in
+func mode.
+
+No lever on the project's side shortens this without weakening a check:
+the limits require a shift-mode budget on every port, the constraints hold
+no costly search, and CI already runs the lane's and the top's early checks
+side by side (``make -j4 ci``). CI therefore stays above its aim by the
+length of this one step. Not measured: a whole CI run after this change set.

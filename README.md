@@ -12,35 +12,37 @@ design is built in ASAP7 for 850 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 ![Routed top level](runs/images/sce_top_routed.png)
 
-The design is **not signed off**. The lane partition passes its whole
-sign-off run in both modes. The top is routed to a first GDS and has had a
-whole sign-off run, which is open (16 checks pass, the rest are listed): detailed routing leaves violations at the
-register files' pin edges, so the layout has shorts, extraction stops, and
-no timing, power or drop check of the top has run. Flat timing across both
-levels meets the functional mode and misses shift-mode hold into the lanes.
-The top's hold buffers and utilization miss their targets. Every open item
-stands in `signoff/pending`. The RTL is frozen at commit b28cbda
-(`runs/rtl_freeze.rst`).
+The picture shows the last routed top (R5, 484.7 x 165.2 um), which missed
+the die-area goal. The design is **not signed off**. The lane gives SIGNOFF PASS
+in both modes at the new outline (lane R6, recorded in `runs/signoff.csv`). The top has a floorplan that meets the die-area goal
+(F2, 454.0 x 169.6 um) and meets timing after repair on the flow's estimates,
+but its global route is still over capacity where the spine meets the
+compressor block, so it has no detailed route, GDS or sign-off figures yet.
+Every open item stands in `signoff/pending`. The RTL is frozen at commit
+b28cbda (`runs/rtl_freeze.rst`). Figures below come from commit 76df920 for
+the lane and from the working floorplan F2f for the top unless the run
+column says otherwise.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| lane sign-off, both modes | SIGNOFF PASS | **SIGNOFF PASS** (26 checks passed) | lane R3, commit 2a9f70c |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN (16 checks passed): routing 4 of 39 items, drc 3 of 12, lvs 119 shorts; extraction stops, so timing, power and drop did not run (`runs/signoff_top.rst`) | top R5, commit 033d3b3 |
-| swp_clk 850 MHz, setup at SS | slack >= 0 | lane +6.6 ps (sign-off); top +19 ps (flow's extraction, not a sign-off figure) | lane R3, top R5 |
-| lane_clk 800 MHz, setup at SS | slack >= 0 | lane met (sign-off); flat over both levels +8.9 ps at wp_hit (flow's extraction at the top, not a sign-off figure) | lane R3, top R5, `runs/flat_timing.rst` |
-| xbar_clk 1 GHz, setup at SS | slack >= 0 | +30 ps (flow's extraction) | top R5 |
-| hold at SS, TT, FF, both modes | met | lane met (sign-off, +9.7 ps); flat func met at SS and FF (+7.2 ps worst); flat shift -305 ps at SS (lanes take scan_clk 395 ps after the top's mean; missed) | lane R3, top R5, `runs/flat_timing.rst` |
-| hold buffers | < 8% lane, < 10% top | lane 7.7%; top 12.9% (missed) | lane R3, top R5 |
-| SLVT share | <= 25% | lane 2.0%; top 14.8% | lane R3, top R5 |
-| static IR drop | 0.6% lane, 2.4% top | lane 0.25%; top not run (extraction stops) | lane R3 |
+| lane sign-off, both modes | SIGNOFF PASS | **SIGNOFF PASS** (27 checks passed), recorded in `runs/signoff.csv` | lane R6, commit 76df920, `runs/signoff_lane.rst` |
+| top sign-off | SIGNOFF PASS | not run on F2: no detailed route (global route 229 gcells over capacity) | top F2f, `runs/floorplan_top_outline.rst` |
+| die area | at most 7,000 um2 a lane, 77,000 um2 the die | lane 6,985.8 um2 (sign-off); die 76,986 um2 (454.032 x 169.56 um) | lane R6; top F2 floorplan |
+| swp_clk 850 MHz, setup at SS | slack >= 0 | lane +12.1 ps (sign-off); top +12.2 ps after repair (flow's estimate) | lane R6, top F2e |
+| lane_clk 800 MHz, setup at SS | slack >= 0 | lane met (sign-off); wp_hit in the lane +196 ps (flow's extraction); lane_clk mean arrival 256.6 ps | lane R6 |
+| xbar_clk 1 GHz, setup at SS | slack >= 0 | +0.7 ps after repair (flow's estimate) | top F2e |
+| hold at SS, TT, FF, both modes | met | lane met (sign-off, +6.6 ps); top met after repair (least +2.2 ps at FF, flow's estimate); flat timing not run on F2 | lane R6, top F2e |
+| hold buffers | < 8% lane, < 10% top | lane 8.71% (missed); top 3.65% after repair, not final | lane R6, top F2e |
+| SLVT share | <= 25% | lane 7.6% | lane R6 |
+| static IR drop | 0.6% lane, 2.4% top | lane 0.36% (sign-off); top not run | lane R6 |
 | cells | about 22,000 a lane, 15,000 top | 18,468 a lane at W = 6 (the nearest accepted W); 13,750 top plus 22 SRAMs | synthesis, commit 9ea163b |
-| drain of a 12,288-bit snapshot | <= 208 cycles | 206 | bench workload, commit 10a2fbf |
-| utilization | 54% lane, 52% top | lane 53.8% at the scan swap (64.1% routed); top 45.0% at the scan swap (missed) | targets record |
-| clock trees at SS | swp_clk 595 ps, 100 ps skew over both levels; lane_clk about 250 ps; xbar_clk 350 ps, 80 ps | swp_clk 517.6 ps mean, 41.3 ps skew; lane_clk 277.5 ps, 11.7 ps; xbar_clk 366.5 ps (missed), 5.5 ps | lane R3, top R5, `runs/flat_timing.rst` |
-| outline | about 3:1 | 484.7 x 165.2 um (2.93:1) | top R5 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | top 99.8% / 98.6%, 29 of 30, 20 of 20; lane 99.0% / 96.9%, 29 of 30, 18 of 20 | commit 10a2fbf |
+| drain of a 12,288-bit snapshot | <= 208 cycles | 206 | bench workload |
+| utilization | 54% lane, 52% top | lane 53.7%, top 51.9%, both at the scan swap | lane R6, top F2 |
+| clock trees at SS | swp_clk 595 ps, 100 ps skew over both levels; lane_clk about 250 ps; xbar_clk 350 ps, 80 ps | swp_clk 524.2 ps mean, 31.6 ps skew over both levels; lane_clk 257.5 ps mean; xbar_clk 339.2 ps, 14.1 ps (after the tree, flow's estimate) | lane R6, top F2e |
+| outline | about 3:1 | 454.0 x 169.6 um (2.68:1) | top F2 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | top 99.8% / 98.6%, 29 of 30, 20 of 20; lane 99.0% / 96.9%, 29 of 30, 18 of 20 | bench with 12 runs |
 
 ## Using the repository
 
@@ -49,18 +51,17 @@ stands in `signoff/pending`. The RTL is frozen at commit b28cbda
 | `make ci` | the test command: testbench with mutants at both levels, the lane through global placement with its checks, equivalence of that netlist with the RTL, the floorplan check and its bad case, and the early sign-off check of both levels |
 | `make` | synthesis, floorplan, scan, placement and reports of both levels from the committed files |
 | `make own-checks`, `make test-own-checks` | the scan shift simulation and the four-state reset check, and their refusal of bad inputs |
-| `make signoff` | every level from the committed files to GDS, the sign-off run of the lane and then of the top, and the target scripts (`make targets`: utilization, hold-buffer and SLVT shares, cells, clock figures, flat timing) |
+| `make signoff` | every level from the committed files to GDS, the sign-off run of the lane and then of the top, the target scripts (`make targets`: utilization, hold-buffer and SLVT shares, cells, clock figures, flat timing at SS, TT and FF) and the views. The top stops at global route while it is over capacity |
+| `make views` | the hand-off views of both levels into `build/views` (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, pin orders, scan chain tables); see `doc/integration.rst` |
+| `make check-constraints`, `make test-check-constraints` | each level's constraints in both modes: no unconstrained endpoint and no object list that matches nothing, and the refusal of a bad case |
 | `signoff run signoff/sce_lane.toml`, `signoff/sce_top.toml` | the sign-off of each level |
 
 The sign-off command `signoff` (1.6d) is a tool that the project needs; only
 its SIGNOFF PASS counts as signed off. Where it can't serve the design, the
 row in `signoff/pending` starts with `tool:` and names the project's check
-that stands in. At the top, its port budgets
-count from the mean arrival over the top's own registers and leave out the
-lanes' registers, so `wp_hit` is judged from the clock port there; the flat
-timing script (`make targets-flat`), which sees the lanes' registers, stands
-in for that budget; it becomes a `tool:` row once the top's slack check
-runs at all. The synthesis, place-and-route,
+that stands in; there is no such row now. The `wp_hit` budget at the top is
+held against the clock pin in the top's sign-off configuration, from the
+lane's mean arrival given per corner in the constraints. The synthesis, place-and-route,
 simulation and equivalence tools, their versions and the step each runs are
 listed in `tools/README.rst`. The flow also uses OpenROAD, OpenSTA, Yosys,
 Verilator and KLayout as installed, and the ASAP7 platform in `$FLOW_HOME`.
