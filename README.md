@@ -59,9 +59,9 @@ column says otherwise.
 The sign-off command `signoff` (1.6d) is a tool that the project needs; only
 its SIGNOFF PASS counts as signed off. Where it can't serve the design, the
 row in `signoff/pending` starts with `tool:` and names the project's check
-that stands in; there is no such row now. The `wp_hit` budget at the top is
-held against the clock pin in the top's sign-off configuration, from the
-lane's mean arrival given per corner in the constraints. The synthesis, place-and-route,
+that stands in; there is no such row now. At the top, `wp_hit` is bounded
+by path delays from its clock pin, with the lane's mean arrival given per
+corner in the constraints, since the limits give those ports no budget. The synthesis, place-and-route,
 simulation and equivalence tools, their versions and the step each runs are
 listed in `tools/README.rst`. The flow also uses OpenROAD, OpenSTA, Yosys,
 Verilator and KLayout as installed, and the ASAP7 platform in `$FLOW_HOME`.
