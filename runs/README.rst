@@ -306,9 +306,9 @@ global-route trials of :doc:`route_top_channel`.
      - :doc:`floorplan_top_outline`
    * - top F2f
      - global route (over capacity)
+     - as F2e; swp_clk +12.8, xbar_clk +0.6 at 3468b40
      - as F2e
-     - as F2e
-     - 229 gcells, 171 tracks
+     - 229 gcells, 171 tracks; 355 gcells, 304 tracks at 3468b40
      -
      - 3,493
      -

@@ -43,7 +43,7 @@ plan before it was built is R25 to R29 of the design review.
 Runs
 ----
 
-Six variants of F2 were taken to the clock tree or global route. Each was judged there, and
+Six variants of F2 were taken to the clock tree or global route, and the last once more with the final constraints. Each was judged there, and
 none reached detailed routing.
 
 .. list-table::
@@ -84,6 +84,12 @@ none reached detailed routing.
        most edges were over by one or two tracks
      - 229 gcells over capacity (171 tracks on 170 edges, 164 of them by one
        track), tightest 140% at (378.5, 73.0) um
+   * - F2f at 3468b40
+     - F2f with ``wp_hit`` bounded by path delays from its clock pin in
+       place of output delays
+     - 355 gcells over capacity (304 tracks on 300 edges), tightest 146% at
+       (378.5, 71.8) um; repair took other choices (1,638 hold cells, setup
+       swp_clk +12.8 ps and xbar_clk +0.6 ps at SS)
 
 The overflow of F2e and F2f lies where the spine meets the compressor block
 (F2e, by 10 um bins):

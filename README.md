@@ -28,7 +28,7 @@ column says otherwise.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | lane sign-off, both modes | SIGNOFF PASS | **SIGNOFF PASS** (27 checks passed), recorded in `runs/signoff.csv` | lane R6, commit 76df920, `runs/signoff_lane.rst` |
-| top sign-off | SIGNOFF PASS | not run on F2: no detailed route (global route 229 gcells over capacity) | top F2f, `runs/floorplan_top_outline.rst` |
+| top sign-off | SIGNOFF PASS | not run on F2: no detailed route (global route 355 gcells over capacity at this commit, 229 at best) | top F2f, `runs/floorplan_top_outline.rst` |
 | die area | at most 7,000 um2 a lane, 77,000 um2 the die | lane 6,985.8 um2 (sign-off); die 76,986 um2 (454.032 x 169.56 um) | lane R6; top F2 floorplan |
 | swp_clk 850 MHz, setup at SS | slack >= 0 | lane +12.1 ps (sign-off); top +12.2 ps after repair (flow's estimate) | lane R6, top F2e |
 | lane_clk 800 MHz, setup at SS | slack >= 0 | lane met (sign-off); wp_hit in the lane +196 ps (flow's extraction); lane_clk mean arrival 256.6 ps | lane R6 |
@@ -37,6 +37,7 @@ column says otherwise.
 | hold buffers | < 8% lane, < 10% top | lane 8.71% (missed); top 3.65% after repair, not final | lane R6, top F2e |
 | SLVT share | <= 25% | lane 7.6% | lane R6 |
 | static IR drop | 0.6% lane, 2.4% top | lane 0.36% (sign-off); top not run | lane R6 |
+| power at TT, sustained workload | (reported) | lane 4.02 mW (clock 1.30 mW, leakage 0.04 mW, sign-off's power check on test=workload); top not run | lane R6 |
 | cells | about 22,000 a lane, 15,000 top | 18,468 a lane at W = 6 (the nearest accepted W); 13,750 top plus 22 SRAMs | synthesis, commit 9ea163b |
 | drain of a 12,288-bit snapshot | <= 208 cycles | 206 | bench workload |
 | utilization | 54% lane, 52% top | lane 53.7%, top 51.9%, both at the scan swap | lane R6, top F2 |
