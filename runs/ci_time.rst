@@ -41,4 +41,14 @@ No lever on the project's side shortens this without weakening a check:
 the limits require a shift-mode budget on every port, the constraints hold
 no costly search, and CI already runs the lane's and the top's early checks
 side by side (``make -j4 ci``). CI therefore stays above its aim by the
-length of this one step. Not measured: a whole CI run after this change set.
+length of this one step.
+
+A whole CI run in a clean clone of commit 3468b40 with an empty HOME passed
+in 29.3 minutes, with the top's layout runs going on beside it; the top's
+early check ended last, its shift-mode sdc items at 1,750 s:
+
+.. code-block:: text
+
+   PASS  sdc          31 of 31 items passed, 1750 s
+   SIGNOFF PARTIAL sce_top (not signed off): 3 passed; not applicable: lock, placement; ...
+   EXIT 0
