@@ -420,6 +420,18 @@ and the compressor block fills the east end at full height.
      - bucket column, four history columns, two capture buffers, second
        ``xbar_clk`` stage, AXI4-Stream and ``xbar_out`` pins
 
+The die-area goals (7,000 um\ :sup:`2` a lane, 77,000 um\ :sup:`2` the die)
+set the final outline, read at the scan swap like the lane's utilization.
+Each lane is 93.744 x 74.52 um (6,986 um\ :sup:`2`), so that two lane rows
+and the 20.52 um spine are 169.56 um tall and hold the two capture buffers
+stacked in one column (2 x 84 um). The compressor block is then 79.056 um
+wide: five register-file columns and the capture column (58.52 um), two pin
+channels of 5.016 um between facing register-file columns, an east channel
+of 5.016 um between the capture buffers' pins and the stream ports, and a
+first channel of 5.488 um where the spine meets the block. The die is
+454.032 x 169.56 um (76,986 um\ :sup:`2`), and the top's cells and macros
+fill 51.9% of the area outside the lanes.
+
 Lane size
 ~~~~~~~~~
 
