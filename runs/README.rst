@@ -315,7 +315,28 @@ global-route trials of :doc:`route_top_channel`.
      - 3.65% after repair
      - :doc:`floorplan_top_outline`
 
-Top F2f is the current top: the outline of the die-area goal (454.032 x
+   * - top F2g
+     - global route (over capacity)
+     - swp_clk +19.1, xbar_clk +0.4 (SS, after repair)
+     - +11.6 (apb_clk, FF)
+     - 56 gcells, 69 tracks
+     -
+     - 3,340
+     -
+     - 4.25% after repair
+     - :doc:`floorplan_top_outline`
+   * - top F2h
+     - global route (over capacity)
+     - swp_clk +9.1, xbar_clk +29.8 (SS, after repair)
+     - met
+     - 48 gcells, 58 tracks
+     -
+     -
+     -
+     - 5.59% after repair (xbar_clk tree 366.3 ps)
+     - :doc:`floorplan_top_outline`
+
+Top F2g is the current top: the outline of the die-area goal (454.032 x
 169.56 um, 76,986 um\ :sup:`2`, 51.9% top utilization), not yet routed.
 Top R5 was the last routed top. Its flat timing reads the flow's own extraction
 of the top, with the shorted wires as they are, and the lane's sign-off

@@ -43,7 +43,7 @@ plan before it was built is R25 to R29 of the design review.
 Runs
 ----
 
-Six variants of F2 were taken to the clock tree or global route, and the last once more with the final constraints. Each was judged there, and
+Eight variants of F2 were taken to the clock tree or global route. Each was judged there, and
 none reached detailed routing.
 
 .. list-table::
@@ -90,6 +90,22 @@ none reached detailed routing.
      - 355 gcells over capacity (304 tracks on 300 edges), tightest 146% at
        (378.5, 71.8) um; repair took other choices (1,638 hold cells, setup
        swp_clk +12.8 ps and xbar_clk +0.6 ps at SS)
+   * - F2g
+     - the bucket banks two below and two above the spine's height, so that
+       the spine runs on through the bucket column
+     - 56 gcells over capacity (69 tracks, at most 2 on an edge), tightest
+       119% at (344.3, 73.0) um, at the west end of the second xbar stage;
+       the first channel is clear. After repair setup swp_clk +19.1 ps and
+       xbar_clk +0.4 ps at SS, hold at least +11.6 ps (FF), 1,672 hold cells
+       (4.25%); swp_clk 526.2 ps mean with 14.6 ps skew over both levels,
+       xbar_clk 348.8 ps, the lanes' scan_clk pins at 282.8 ps against 230.2 ps
+   * - F2h
+     - F2g with the second xbar stage over the spine's last 60 um
+     - 48 gcells over capacity (58 tracks on 58 edges, 38 of them by one
+       track), tightest 120% at (295.3, 75.2) um in the spine; setup
+       swp_clk +9.1 ps and xbar_clk +29.8 ps at SS after repair, but the
+       xbar_clk tree grew to 366.3 ps (against 350) and hold repair to 2,272
+       cells (5.59% of the cell area), so F2g stays the floorplan
 
 The overflow of F2e and F2f lies where the spine meets the compressor block
 (F2e, by 10 um bins):
@@ -101,7 +117,12 @@ The overflow of F2e and F2f lies where the spine meets the compressor block
    [INFO GRT-9038] Overflow: 373 tracks on 352 gcell edges, 53 edges short of tracks.
 
 Every wire between the spine and the macros turns north or south in the
-first channel, and the bucket column's 848 pins face that channel too. Of the
+first channel, and the bucket column's 848 pins face that channel too.
+F2g splits the bucket column at the spine's height, which gives those wires
+a 13.8 um wide space to turn in and cleared the channel: the overflow fell
+from 355 to 56 gcells. What is left lies in the spine itself, one or two
+tracks over on horizontal edges, first at the second xbar stage and, with
+that stage spread over 60 um (F2h), at x = 295 um over lanes 3 and 7. Of the
 nets in the congested gcells of F2c, 874 touch the xbar pipeline, 594 the
 history copies and 582 the bucket table. The channel is 5.5 um against 8.6 um
 on R5, because the die-area goal leaves 20.5 um for all four channels.

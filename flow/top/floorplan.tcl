@@ -116,6 +116,13 @@ set x [expr {$compressor_x + $first_channel}]
 foreach {column orientation lift} {bucket R0 0 history_0 MY 0 history_1 R0 1 history_2 MY 0 history_3 R0 1} {
   dict for {bank inst} [dict get $regfile_columns $column] {
     set y [expr {$column_bottom + $bank * $regfile_height + $lift * $grid}]
+    # The bucket banks stand two below and two above the spine's height, so
+    # that the spine runs on past the first channel into the bucket column,
+    # where its wires to the macros have room to turn.
+    if {$column eq "bucket"} {
+      set y [expr {$bank < 2 ? floor(($spine_bottom - (2 - $bank) * $regfile_height) / $grid + 1e-6) * $grid
+                             : ceil(($spine_top + ($bank - 2) * $regfile_height) / $grid - 1e-6) * $grid}]
+    }
     place_macro -macro_name [$inst getName] -orientation $orientation -exact -location [list $x $y]
   }
   set x [expr {$x + $regfile_width}]

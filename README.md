@@ -16,11 +16,11 @@ The picture shows the last routed top (R5, 484.7 x 165.2 um), which missed
 the die-area goal. The design is **not signed off**. The lane gives SIGNOFF PASS
 in both modes at the new outline (lane R6, recorded in `runs/signoff.csv`). The top has a floorplan that meets the die-area goal
 (F2, 454.0 x 169.6 um) and meets timing after repair on the flow's estimates,
-but its global route is still over capacity where the spine meets the
-compressor block, so it has no detailed route, GDS or sign-off figures yet.
+but its global route is still over capacity in the spine, by one or two
+tracks on 56 gcells, so it has no detailed route, GDS or sign-off figures yet.
 Every open item stands in `signoff/pending`. The RTL is frozen at commit
 b28cbda (`runs/rtl_freeze.rst`). Figures below come from commit 76df920 for
-the lane and from the working floorplan F2f for the top unless the run
+the lane and from the working floorplan F2g for the top unless the run
 column says otherwise.
 
 ## Targets and results
@@ -28,20 +28,20 @@ column says otherwise.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | lane sign-off, both modes | SIGNOFF PASS | **SIGNOFF PASS** (27 checks passed), recorded in `runs/signoff.csv` | lane R6, commit 76df920, `runs/signoff_lane.rst` |
-| top sign-off | SIGNOFF PASS | not run on F2: no detailed route (global route 355 gcells over capacity at this commit, 229 at best) | top F2f, `runs/floorplan_top_outline.rst` |
+| top sign-off | SIGNOFF PASS | not run on F2: no detailed route (global route 56 gcells, 69 tracks over capacity) | top F2g, `runs/floorplan_top_outline.rst` |
 | die area | at most 7,000 um2 a lane, 77,000 um2 the die | lane 6,985.8 um2 (sign-off); die 76,986 um2 (454.032 x 169.56 um) | lane R6; top F2 floorplan |
-| swp_clk 850 MHz, setup at SS | slack >= 0 | lane +12.1 ps (sign-off); top +12.2 ps after repair (flow's estimate) | lane R6, top F2e |
+| swp_clk 850 MHz, setup at SS | slack >= 0 | lane +12.1 ps (sign-off); top +19.1 ps after repair (flow's estimate) | lane R6, top F2g |
 | lane_clk 800 MHz, setup at SS | slack >= 0 | lane met (sign-off); wp_hit in the lane +196 ps (flow's extraction); lane_clk mean arrival 256.6 ps | lane R6 |
-| xbar_clk 1 GHz, setup at SS | slack >= 0 | +0.7 ps after repair (flow's estimate) | top F2e |
-| hold at SS, TT, FF, both modes | met | lane met (sign-off, +6.6 ps); top met after repair (least +2.2 ps at FF, flow's estimate); flat timing not run on F2 | lane R6, top F2e |
-| hold buffers | < 8% lane, < 10% top | lane 8.71% (missed); top 3.65% after repair, not final | lane R6, top F2e |
+| xbar_clk 1 GHz, setup at SS | slack >= 0 | +0.4 ps after repair (flow's estimate) | top F2g |
+| hold at SS, TT, FF, both modes | met | lane met (sign-off, +6.6 ps); top met after repair (least +11.6 ps at FF, flow's estimate); flat timing not run on F2 | lane R6, top F2g |
+| hold buffers | < 8% lane, < 10% top | lane 8.71% (missed); top 4.25% after repair, not final | lane R6, top F2g |
 | SLVT share | <= 25% | lane 7.6% | lane R6 |
 | static IR drop | 0.6% lane, 2.4% top | lane 0.36% (sign-off); top not run | lane R6 |
 | power at TT, sustained workload | (reported) | lane 4.02 mW (clock 1.30 mW, leakage 0.04 mW, sign-off's power check on test=workload); top not run | lane R6 |
 | cells | about 22,000 a lane, 15,000 top | 18,468 a lane at W = 6 (the nearest accepted W); 13,750 top plus 22 SRAMs | synthesis, commit 9ea163b |
 | drain of a 12,288-bit snapshot | <= 208 cycles | 206 | bench workload |
 | utilization | 54% lane, 52% top | lane 53.7%, top 51.9%, both at the scan swap | lane R6, top F2 |
-| clock trees at SS | swp_clk 595 ps, 100 ps skew over both levels; lane_clk about 250 ps; xbar_clk 350 ps, 80 ps | swp_clk 524.2 ps mean, 31.6 ps skew over both levels; lane_clk 257.5 ps mean; xbar_clk 339.2 ps, 14.1 ps (after the tree, flow's estimate) | lane R6, top F2e |
+| clock trees at SS | swp_clk 595 ps, 100 ps skew over both levels; lane_clk about 250 ps; xbar_clk 350 ps, 80 ps | swp_clk 526.2 ps mean, 14.6 ps skew over both levels; lane_clk 256.6 ps mean (sign-off); xbar_clk 348.8 ps, 17.7 ps (after the tree, flow's estimate) | lane R6, top F2g |
 | outline | about 3:1 | 454.0 x 169.6 um (2.68:1) | top F2 |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | top 99.8% / 98.6%, 29 of 30, 20 of 20; lane 99.0% / 96.9%, 29 of 30, 18 of 20 | bench with 12 runs |
 
