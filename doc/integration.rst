@@ -18,7 +18,8 @@ unrotated (R0) with their tap edge on the die's north edge. The south lanes
 are mirrored about the x axis (MX), so their tap edge lies on the die's south
 edge and every lane faces the 20.52 um spine with its other long edge. The
 compressor block with the macros fills the east 79.056 um at full height,
-with the two capture buffers stacked at the east edge. ``lane_rst_n`` is
+with the two capture buffers stacked at the east edge and the bucket column
+split at the spine's height. ``lane_rst_n`` is
 reached from M7 through a 3.0 x 1.2 um window in the lane's M6 cover above
 its M5 pin.
 

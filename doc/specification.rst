@@ -428,7 +428,9 @@ stacked in one column (2 x 84 um). The compressor block is then 79.056 um
 wide: five register-file columns and the capture column (58.52 um), two pin
 channels of 5.016 um between facing register-file columns, an east channel
 of 5.016 um between the capture buffers' pins and the stream ports, and a
-first channel of 5.488 um where the spine meets the block. The die is
+first channel of 5.488 um where the spine meets the block. The bucket column
+stands two banks below and two above the spine's height, so that the spine
+runs on into the block and its wires to the macros have room to turn. The die is
 454.032 x 169.56 um (76,986 um\ :sup:`2`), and the top's cells and macros
 fill 51.9% of the area outside the lanes.
 
