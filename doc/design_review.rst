@@ -251,9 +251,11 @@ constraints and layout scripts where it names them.
    * - R24
      - The top's hold buffers took 12.9% of its cell area against 10%.
      - medium
-     - Reported by endpoint group and fixed at the largest group's cause
-       (see the run records).
-     - top hold-buffer share from the final database
+     - Reported by endpoint group (``scripts/hold_groups.tcl``). With the
+       scan_clk branch, the SRAM clock lead and the new floorplan, repair
+       adds 1,672 cells, 4.25% of the cell area on F2g: xbar ports 1.59%,
+       APB ports 1.31%, SRAM inputs 0.52%, scan 0.48%.
+     - top hold-buffer share from the final database (not yet routed)
    * - R25
      - Moving the core M5 stripes to clear the west edge would have left
        both pair channels without a stripe: pdngen drops a stripe inside
