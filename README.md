@@ -19,7 +19,9 @@ in both modes at the new outline (lane R6, recorded in `runs/signoff.csv`). The 
 but its global route is still over capacity in the spine, by one or two
 tracks on 56 gcells, so it has no detailed route, GDS or sign-off figures yet.
 Every open item stands in `signoff/pending`. The RTL is frozen at commit
-b28cbda (`runs/rtl_freeze.rst`). Figures below come from commit 76df920 for
+b28cbda (`runs/rtl_freeze.rst`). The bench's run `reset_window` fails on it
+and is kept as a listed miss: a lane read cut by a lane reset in its last
+three `apb_clk` cycles returns its later bytes as zero (`tb/README.rst`). Figures below come from commit 76df920 for
 the lane and from the working floorplan F2g for the top unless the run
 column says otherwise.
 
