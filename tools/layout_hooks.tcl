@@ -1,0 +1,35 @@
+# Hooks that read laypnr's own messages, for the layout scripts in flow/.
+
+# route_capacity_verdict MESSAGES OVER_RESERVE
+# MESSAGES is what global_route printed (tee -variable). laypnr reports the
+# overflow against the layer adjustments as "GRT-9038 Overflow: T tracks on
+# E gcell edges, S edges short of tracks", and, where every such edge still
+# has free tracks, "GRT-9010 E gcell edges exceed the adjusted capacity by T
+# tracks; all have free tracks". The proc returns the number of edges short
+# of tracks: 0 only where both lines are read, agree on the count and match
+# OVER_RESERVE, the count of the congestion report. It fails on a route
+# whose summary it can't read.
+proc route_capacity_verdict {messages over_reserve} {
+  set summaries [regexp -all -inline {GRT-9038\] Overflow: (\d+) tracks on (\d+) gcell edges, (\d+) edges short of tracks} $messages]
+  if {![llength $summaries]} {
+    if {$over_reserve == 0} {
+      return 0
+    }
+    error "route capacity: $over_reserve edges over the reserve and no GRT-9038 summary"
+  }
+  lassign [lrange $summaries end-3 end] whole tracks edges short
+  if {$short > 0} {
+    return $short
+  }
+  if {$edges != $over_reserve} {
+    error "route capacity: the report lists $over_reserve edges, the summary $edges"
+  }
+  if {$edges == 0} {
+    return 0
+  }
+  if {![regexp {GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by \d+ tracks; all have free tracks} $messages -> free_edges]
+      || $free_edges != $edges} {
+    error "route capacity: $edges edges over the reserve without GRT-9010 for all of them"
+  }
+  return 0
+}

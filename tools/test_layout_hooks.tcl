@@ -1,0 +1,29 @@
+# Cases for the hooks in layout_hooks.tcl: each must give the expected
+# verdict or fail as expected. Run by the make target test-layout-hooks.
+source [file join [file dirname [info script]] layout_hooks.tcl]
+set good "\[INFO GRT-9038\] Overflow: 3 tracks on 3 gcell edges, 0 edges short of tracks.\n\[INFO GRT-9010\] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks."
+set short "\[INFO GRT-9038\] Overflow: 9 tracks on 5 gcell edges, 2 edges short of tracks."
+set no_free "\[INFO GRT-9038\] Overflow: 3 tracks on 3 gcell edges, 0 edges short of tracks."
+set clean "\[INFO GRT-9038\] Overflow: 0 tracks on 0 gcell edges, 0 edges short of tracks."
+set failures 0
+proc expect {name script want} {
+  global failures
+  if {[catch {uplevel #0 $script} got]} {
+    set got error
+  }
+  if {$got ne $want} {
+    puts "FAIL $name: got $got, want $want"
+    incr failures
+  } else {
+    puts "ok   $name: $got"
+  }
+}
+expect "over the reserve, free tracks" {route_capacity_verdict $good 3} 0
+expect "edges short of tracks" {route_capacity_verdict $short 5} 2
+expect "no free-track line" {route_capacity_verdict $no_free 3} error
+expect "report and summary disagree" {route_capacity_verdict $good 4} error
+expect "no summary" {route_capacity_verdict "" 3} error
+expect "clean route" {route_capacity_verdict $clean 0} 0
+if {$failures} {
+  error "layout hooks: $failures cases failed"
+}
