@@ -116,8 +116,7 @@ the top leave that order.
 The corners are those of the ASAP7 libraries: SS at 0.63 V and 100 C, TT at
 0.7 V and 25 C, FF at 0.77 V and 0 C. The kit has one set of extraction
 rules, so the three SPEF files of a level hold the same parasitics, but for
-a few values that differ in the sixth digit from one extraction to the next. The SRAM macros have typical views only, so every
-timing and power figure that involves them is an estimate.
+a few values that differ in the sixth digit from one extraction to the next.
 
 Pin orders
 ----------
@@ -174,13 +173,174 @@ A domain's clock must run while its reset is asserted, because the reset
 acts synchronously after its synchronizer. Any reset can be applied alone in
 mid-traffic, and its outcome is listed in the Specification, section Resets.
 
+Clocks by mode
+~~~~~~~~~~~~~~
+
+Each clock root has a test clock multiplexer. In func mode it passes the
+functional clock, and in shift mode every multiplexer selects ``scan_clk``.
+The roots of ``swp_clk``, ``xbar_clk`` and ``apb_clk`` are at the top, and
+the lanes' ``swp_clk`` pins are driven from the top's ``swp_clk`` tree, so
+they carry ``scan_clk`` in shift mode. The root of ``lane_clk`` is inside
+each lane, beside its ``lane_clk`` pin. The constraints take ``scan_clk`` as
+held low in func mode and the functional clock ports as held low in shift
+mode.
+
+Insertion is the arrival at the registers from the clock port, derates
+included, at SS unless another corner is named. Lane figures are from the
+whole sign-off run on lane R6 (commit 76df920). Top figures are the flow's
+estimates on placement parasitics after repair on floorplan F2g, and are not
+sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source in func
+     - source in shift
+     - budget
+     - insertion
+     - skew
+   * - ``lane_clk_N`` (``lane_clk`` in a lane)
+     - ``lane_clk_N``, straight to the lane's ``lane_clk`` pin with no tree
+       at the top
+     - ``scan_clk``, through the top's branch to the lane's ``scan_clk``
+       pin (last row) and the lane's multiplexer
+     - 350 ps (built to about 250 ps), 80 ps skew
+     - mean 256.6 ps at SS, 183.9 ps at TT and 144.0 ps at FF from the lane
+       pin (lane R6)
+     - not measured on lane R6, because the project's clock script last ran
+       on the routed lane R3 (11.7 ps)
+   * - ``swp_clk``
+     - ``swp_clk``, through the top's tree to the top's registers and to
+       every lane's ``swp_clk`` pin
+     - ``scan_clk``, through the same multiplexer and trees
+     - 595 ps through both levels (345 ps to the lane pins, at most 250 ps
+       inside a lane), 100 ps skew over both levels
+     - mean 182.6 ps at SS, 130.4 ps at TT and 102.1 ps at FF inside a lane
+       from its pin (lane R6). Mean 526.2 ps at the top's registers (top
+       F2g, estimate)
+     - 14.6 ps over both levels (top F2g, estimate). Inside a lane not
+       measured on R6, as for ``lane_clk``
+   * - ``xbar_clk``
+     - ``xbar_clk``, through the top's tree
+     - ``scan_clk``, through the same multiplexer and tree
+     - 350 ps, 80 ps skew
+     - 348.8 ps (top F2g, estimate)
+     - not measured on F2g, whose record gives the insertion only
+   * - ``apb_clk``
+     - ``apb_clk``, through the top's tree
+     - ``scan_clk``, through the same multiplexer and tree
+     - none
+     - not measured on F2g, since the clock has no budget
+     - not measured on F2g, as above
+   * - lane ``scan_clk`` pins
+     - held low
+     - ``scan_clk``, on a branch of its own that timing repair leaves alone
+     - balanced against the top's registers, less the lane's own insertion
+     - pins at 282.8 ps against a target of 230.2 ps (top F2g, estimate)
+     - not measured, because no shift-mode clock report of the whole design
+       has been made on F2g
+
+In shift mode only the arrival at the lane ``scan_clk`` pins has been
+measured, and the other registers take ``scan_clk`` through the functional
+trees behind their multiplexers. The top's constraints take the lane's mean
+``lane_clk`` arrival on R6 as numbers for ``wp_hit`` (see Timing
+exceptions).
+
+Power-up
+~~~~~~~~
+
+At power-up ``scan_mode`` and ``scan_en`` are held at 0, every reset is
+asserted and every functional clock runs. The four-state simulation holds the
+resets for 200 ns in this state, releases them together, and finds no control
+output unknown in the 3 us that follow (run record Scan chains). A shorter
+power-up reset has not been simulated in four states.
+
+The resets can be released in any order, because each side of every
+handshake returns to idle while the other side is in reset. The order below
+is recommended, since each step can then be read back over APB. The
+testbench and the four-state simulation release every reset at once, so this
+order has not been simulated as such.
+
+#. ``apb_rst_n``. The APB block then answers, and it ends every access to a
+   domain that is still in reset with ``apb_pslverr``.
+#. ``swp_rst_n`` and ``xbar_rst_n``. The bucket table is cleared in the
+   128 ``swp_clk`` cycles that follow, and ``STATUS`` bit 0 reads 1 once it
+   is done.
+#. ``lane_rst_n_0`` to ``lane_rst_n_7``, together or in any order. Each lane
+   leaves reset with a flush that its ``swp_clk`` side must acknowledge, and
+   ``LANE_STATUS`` bit 0 (armed) reads 1 once it has. A lane released before
+   ``swp_rst_n`` stays disarmed until the ``swp_clk`` side leaves reset.
+#. The watchpoint settings and ``WP_ENABLE``, then ``SWEEP_TIMEOUT``, and
+   ``LANE_ENABLE`` last. ``LANE_ENABLE`` resets to 0, so no snapshot starts
+   before it is written, and the first snapshot then uses the intended
+   timeout.
+
+An access set up within three ``apb_clk`` cycles after a domain's reset port
+rises may still end with ``apb_pslverr``, and then has no effect. A strobe
+that arrives before its lane is armed is ignored or counted as an overrun
+(Interface, section Where requests meet).
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset can be asserted alone at any time, with the other domains running.
+The table gives what it does to the other domains. Its effect on its own
+domain is given in the Specification, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect on the other domains
+   * - ``lane_rst_n_N``
+     - Lane N's ``swp_clk`` side takes the flush request. A load decided
+       before it takes the old capture whole, and a chain that was already
+       loaded is delivered with its old tag. Until lane N is ready again, an
+       enabled lane N is absent from each snapshot after the sweep timeout,
+       and with ``SWEEP_TIMEOUT`` = 0 it holds back every snapshot. APB
+       accesses to lane N end with ``apb_pslverr``. The other lanes, the
+       stream and the pass-through bus are not affected.
+   * - ``swp_rst_n``
+     - Resets the ``swp_clk`` side of every lane together with the top's
+       ``swp_clk`` logic. A capture already loaded into a chain is lost. A
+       full shadow stays in its lane and is offered to the next snapshot.
+       The lanes' ``lane_clk`` sides go on capturing and counting overruns,
+       and ``wp_hit`` is not affected. A lane reset during this reset keeps
+       the lane disarmed until ``swp_rst_n`` is released. APB accesses to the
+       engine's registers end with ``apb_pslverr``, while the lane registers
+       stay accessible.
+   * - ``apb_rst_n``
+     - Ends the handshakes in flight, and a write in flight may or may not
+       take effect. Registers in every other domain keep their values, and
+       capture, sweep, stream and pass-through bus carry on.
+   * - ``xbar_rst_n``
+     - None. The pass-through bus has no connection to the rest of the
+       engine, and the APB block does not observe this reset.
+
+The testbench applies each reset alone in mid-traffic and makes an access in
+the first cycle after it ends: runs ``lane_reset`` and ``reset_edges`` for
+the lane resets, ``swp_reset`` and ``reset_edges`` for ``swp_rst_n``, and
+``other_resets`` for ``apb_rst_n`` and ``xbar_rst_n``. The run ``apb``
+accesses a lane and the engine while they are in reset (Top-level testbench,
+section Resets).
+
+The run ``reset_window`` fails on the frozen RTL and stands as a listed miss
+(Top-level testbench, section Misses). When a lane reset falls within the
+last three ``apb_clk`` cycles of a read of that lane, the read completes
+without ``apb_pslverr`` but returns the bytes taken after the reset as zero.
+The Interface allows only ``apb_pslverr`` or the whole value from before the
+reset there. Until this is fixed, a lane read that may have met a reset of
+its lane must not be trusted.
+
 Port budgets
 ------------
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output sees 5 fF.
-Budgets of tap and strobe count from ``lane_clk`` at the pin. All other
-budgets count from the mean clock arrival at the registers that the port
-meets.
+In func mode, budgets of tap and strobe count from ``lane_clk`` at the pin.
+All other budgets count from the mean clock arrival at the registers that the
+port meets. In shift mode every port is timed against ``scan_clk`` with 3 ns
+in and out from its mean arrival. ``scan_mode`` and ``scan_en`` are static.
 
 .. list-table::
    :header-rows: 1
@@ -188,39 +348,46 @@ meets.
    * - interface
      - edge
      - ports
-     - clock
-     - budget
+     - clock in func
+     - budget in func
+     - budget in shift
    * - cluster N
      - north or south
      - ``tap_N``, ``strobe_N``
      - ``lane_clk_N``
      - valid 600 ps after the edge, held 300 ps
+     - 3 ns in
    * - cluster N
      - north or south
      - ``wp_hit_N``
      - ``lane_clk_N``
      - 665 ps output delay, and no earlier than the cluster's latest clock
        arrival (350 ps plus 80 ps skew, scaled by corner)
+     - 3 ns out
    * - AXI4-Stream
      - east
      - ``axis_*``
      - ``swp_clk``
      - 530 ps in and out
+     - 3 ns in and out
    * - APB
      - west
      - ``apb_*``
      - ``apb_clk``
      - 4 ns in and out
+     - 3 ns in and out
    * - pass-through bus
      - ``xbar_in`` west, ``xbar_out`` east
      - ``xbar_in``, ``xbar_out``
      - ``xbar_clk``
      - 500 ps in and out
+     - 3 ns in and out
    * - scan
      - west
-     - ``scan_*``
-     - ``scan_clk``
-     - 3 ns in and out, shift mode only
+     - ``scan_in``, ``scan_out``
+     - none
+     - 3 ns maximum delay, no functional value
+     - 3 ns in and out
 
 Constraints
 -----------
@@ -250,9 +417,10 @@ Timing exceptions
 
 Every exception of both levels is listed below. Case analysis sets the mode
 and is not listed. No multicycle path is used. Each ``set_max_delay`` carries
-``-ignore_clock_latency``, and each pair applies in both modes unless the
-row says otherwise. In func mode every path below crosses between clocks or
-ends at a port. In shift mode every domain runs on ``scan_clk``, so the
+``-ignore_clock_latency``, except the top's bounds on ``wp_hit``, which count
+from the clock edge at the port, and each pair applies in both modes unless
+the row says otherwise. In func mode every path below crosses between clocks
+or ends at a port. In shift mode every domain runs on ``scan_clk``, so the
 crossings between registers become paths inside one clock. Their hold false
 paths are then safe only because ``scan_en`` = 1 deselects the D pin of every
 scan flop, which the scan shift simulation (``make scan-shift``) shows by
@@ -356,6 +524,17 @@ timed as usual in both modes (design review R20).
      - The lane adds 300 ps from its pins to its reset synchronizers.
      - none inside one clock (bound at the lane pins)
    * - top
+     - ``set_max_delay`` 804.1, 731.4 and 691.5 ps and ``set_min_delay``
+       438.0, 317.6 and 244.5 ps at SS, TT and FF, func mode only
+     - to ``wp_hit_N``, from the ``lane_clk_N`` edge at the port
+     - The 665 ps budget counts from the lane's mean ``lane_clk`` arrival,
+       which lies inside the lane's timing model, and the limits give these
+       ports no budget of their own. The maximum is 1250 ps less 37.5 ps of
+       uncertainty and 665 ps, plus the lane's mean arrival on R6. The
+       minimum is the cluster's 430 ps capture, scaled by corner, plus the
+       8 ps hold uncertainty.
+     - none inside one clock (port bound)
+   * - top
      - ``set_max_delay 3000``, func mode only
      - from ``scan_in``, and to ``scan_out``
      - As in the lane, and it keeps the lanes' chain pins timed in func mode.
@@ -373,23 +552,187 @@ chains, bit 18 its ``xbar_clk`` chain and bit 19 its ``apb_clk`` chain. No
 chain crosses a clock tree or the boundary between levels. Capture cycles
 of a test pattern are outside the two signed-off modes.
 
-Power
------
+The lengths below were counted at the stitched global placements of the
+frozen RTL (run record Scan chains), 48,272 flops in all. The scan list of
+the hand-off views gives the lengths traced through the final netlists. The
+kit's scan flop has only an inverted output, so a chain of odd length
+inverts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - level
+     - domain
+     - flops
+     - inverting
+   * - 2N
+     - lane N
+     - ``lane_clk``
+     - 3,826
+     - no
+   * - 2N+1
+     - lane N
+     - ``swp_clk``
+     - 1,712
+     - no
+   * - 16
+     - top
+     - ``swp_clk``
+     - 1,615
+     - yes
+   * - 17
+     - top
+     - ``swp_clk``
+     - 1,616
+     - no
+   * - 18
+     - top
+     - ``xbar_clk``
+     - 512
+     - no
+   * - 19
+     - top
+     - ``apb_clk``
+     - 225
+     - yes
+
+Supply and IR drop
+------------------
 
 The supplies are ``VDD`` and ``VSS``. The top carries power on M8 and M9 and
-is fed from a bump array on M9. Its straps reach the lanes' supply pins,
-which are straps on M6, and the macros' supply pins on M4. Lanes route
-signals on M1 to M6 and the top on M1 to M7. The block therefore uses every
-metal layer, and no chip signal can be routed across it.
+is fed from a bump array on M9, where its supply pins are. M9 meets M8
+through V8 arrays at a cut pitch of 0.114 um, and M7 takes the supply down
+to the lanes and to the top's own grid on M6 and below. Each pitch holds one
+``VDD`` and one ``VSS`` strap. The straps are set in ``flow/top/pdn.tcl``.
+The top's core is the whole die, so offsets are from its south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - strap width (um)
+     - gap between VDD and VSS (um)
+     - pitch (um)
+     - offset (um)
+   * - M9
+     - vertical
+     - 1.6
+     - 1.6
+     - 21.6
+     - 4.0
+   * - M8
+     - horizontal
+     - 1.6
+     - 1.6
+     - 21.6
+     - 4.0
+   * - M7
+     - vertical
+     - 0.544
+     - 0.544
+     - 10.8
+     - 2.0
+
+Each lane's supply pins are its horizontal M6 straps, 0.288 um wide and
+0.096 um apart, with a pair every 5.4 um. The lane blocks M1 to
+M6, so only the top's M7 straps reach them. They cross every lane at their
+10.8 um pitch and land on each M6 strap of their own net through V6 arrays
+at a cut pitch of 0.34 x 0.08 um. The macros' supply pins on M4 are reached
+by M5 straps over each macro, a pair every 4 um from 1.5 um, which join the
+top's grid on M6. Lanes route signals on M1 to M6 and the top on M1 to M7. The
+block therefore uses every metal layer, and no chip signal can be routed
+across it.
 
 The static IR drop limit is 3% per rail, shared between the levels because
 their drops add. The top is allowed 2.4% from the bumps to the lane supply
 pins and each lane 0.6% inside it.
 
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - budget
+     - measured
+     - run
+   * - lane
+     - 0.6% from its M6 supply pins
+     - 0.36% (2.5 mV)
+     - whole sign-off run on lane R6 (commit 76df920)
+   * - top
+     - 2.4% from the bumps to the lane supply pins
+     - not measured
+     -
+
+The top's drop has not been measured, because the top has no routed layout
+on its present floorplan (F2g).
+
+Hold buffers
+------------
+
+The limits are under 8% of the cell area in each lane and under 10% at the
+top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share of the cell area
+     - hold cells
+     - database
+   * - lane
+     - 8.71%, missed
+     - 5,050
+     - final database of lane R6
+   * - top
+     - 4.25%, estimate
+     - 1,672
+     - floorplan F2g after repair, not a final database
+
+The lane's figure is from its final database and stands in the pending list
+of open items. Of its buffers, 2,436 hold the tap inputs for the shadow
+registers, whose clock arrives about 317 ps after ``lane_clk`` at SS behind
+their clock gates, later than the cluster's 300 ps hold, and 527 serve the
+shadow's scan paths. The top has no final database on its present
+floorplan. The last routed top (R5), which F2g replaced, measured 12.93%
+(6,970 buffers) on its final database.
+
+Estimates
+---------
+
+Figures that rest on the items below are estimates, not sign-off figures.
+
+* The SRAM macros have typical views only (0.7 V, 25 C), derated by 10% at
+  every corner. Every timing and power figure that involves them is an
+  estimate. This covers the top's setup and hold after repair on F2g
+  (``swp_clk`` +19.1 ps and ``xbar_clk`` +0.4 ps at SS, hold at least
+  +11.6 ps at FF), the match loop and SRAM hold budgets, the top's hold-buffer
+  share, part of which holds the SRAM inputs, and the top's power and IR drop
+  once they are measured.
+* The top is built and timed with the lane as its abstract (its LEF and
+  timing model). The top's slack on F2g rests on the model's timing arcs, and
+  ``swp_clk`` skew over both levels (14.6 ps) and the target of the lane
+  ``scan_clk`` branch (230.2 ps) take the lane's clock insertion from it. The
+  top's ``wp_hit`` bounds use the lane's mean arrival from its sign-off as
+  numbers.
+* In shift mode the lane's timing model has only ``lane_clk`` checks, so the
+  lane pins (tap, strobe, configuration link and ``scan_in``) and the top's
+  ``wp_hit`` and ``scan_out`` ports are not timed at the top in that mode.
+  Only flat timing of both netlists covers them, and it has not been run on
+  F2g.
+* Every top figure on F2g rests on placement parasitics, because the top has
+  no detailed route.
+
+The lane's figures come from its own sign-off on extracted parasitics and rest
+on neither.
+
 Status
 ------
 
 The design is not signed off. Sign-off runs at each level with
-``signoff/sce_lane.toml`` and ``signoff/sce_top.toml``, the lane first. Every
-open item stands in ``signoff/pending`` with its best figure and its cause,
-and the measured results of each run are kept in ``runs/``.
+``signoff/sce_lane.toml`` and ``signoff/sce_top.toml``, the lane first. The
+lane gives SIGNOFF PASS on R6, and the top has not been signed off because
+its global route on F2g is still over capacity. Every open item stands in
+``signoff/pending`` with its best figure and its cause, and the measured
+results of each run are kept in ``runs/``.
