@@ -76,4 +76,55 @@ if {$corner eq "slow"} {
   close $channel
   puts "lane_rst_n gap: M5 $pin_hole, M6 $window"
 }
+
+# pins on the tap edge
+# The top puts a port right over each pin on this edge. The sign-off's
+# extraction refuses a port whose shape lies wholly inside an instance's pin
+# on the same layer (ODB-0420), so the abstract gives each of these pins, and
+# the cover on their layers, one database unit less at the lane's edge, and
+# the top's port keeps the pin's whole shape. The layout keeps its pins.
+if {$corner eq "slow"} {
+  set edge [expr {double([[$block getDieArea] yMax]) / $dbu}]
+  set unit [expr {1.0 / $dbu}]
+  set channel [open $lef_file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set pin_layers {}
+  set section none
+  set layer {}
+  set shrunk 0
+  set cut 0
+  set out {}
+  foreach line $lines {
+    if {[regexp {^  PIN (\S+)} $line -> name]} {
+      set section [expr {$name in {VDD VSS} ? "supply" : "pin"}]
+    } elseif {[regexp {^  OBS} $line]} {
+      set section obs
+    } elseif {[regexp {^  END} $line]} {
+      set section none
+    }
+    regexp {^\s*LAYER (\S+)} $line -> layer
+    if {$section in {pin obs} && [regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)(\s*;.*)$} $line -> head x1 y1 x2 y2 tail]
+        && abs($y2 - $edge) < $unit / 2} {
+      if {$section eq "pin"} {
+        dict set pin_layers $layer 1
+        incr shrunk
+      } elseif {[dict exists $pin_layers $layer]} {
+        incr cut
+      } else {
+        lappend out $line
+        continue
+      }
+      set line [format "%s%s %s %s %.3f%s" $head $x1 $y1 $x2 [expr {$y2 - $unit}] $tail]
+    }
+    lappend out $line
+  }
+  if {$shrunk == 0 || $cut == 0} {
+    error "tap edge: $shrunk pins and $cut obstructions on the lane's north edge in the abstract"
+  }
+  set channel [open $lef_file w]
+  puts -nonewline $channel [join $out \n]
+  close $channel
+  puts "tap edge: $shrunk pin shapes and $cut obstructions on [dict keys $pin_layers] one unit short of the edge in the abstract"
+}
 write_timing_model -library_name sce_lane_$corner $::env(VIEWS_DIR)/sce_lane_$corner.lib

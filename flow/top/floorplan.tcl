@@ -137,18 +137,36 @@ foreach name $capture_buffers slot {0 1} {
 
 # cluster ports
 # Each port is placed on the die edge right over the lane pin it feeds, on
-# the same layer and with the same shape.
+# the same layer and with the shape of the lane's pin in the lane's layout,
+# which the abstract gives one database unit short of the edge (see the
+# lane's views), so that the port does not lie wholly inside the lane's pin:
+# the sign-off's extraction refuses that (ODB-0420). lane_rst_n also has a
+# wire to the APB block's reset observer, which lands on the lane's pin, and
+# a wire inside both the port and the pin is a short between two terminals
+# for the extraction (ODB-0390). Its port therefore covers only the pin's
+# last 48 nm at the edge.
+# The placer of single pins refuses a shape over a lane that is not wholly
+# its pin, so the ports are made in the database.
 set watchpoints [llength [get_ports -quiet wp_hit_0*]]
+set edge [[$block getDieArea] yMax]
 foreach {n inst} $lanes {
   foreach pin [cluster_pin_names $watchpoints] {
     set iterm [$inst findITerm $pin]
     set box [$iterm getBBox]
-    set geometry [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {$n < 4 ? $die_height : 0}]
-    set size [list [expr {double([$box dx]) / $dbu}] [expr {double([$box dy]) / $dbu}]]
-    place_pin -pin_name [cluster_port_name $pin $n] -layer [[$geometry getTechLayer] getName] \
-      -location [list $x $y] -pin_size $size -force_to_die_boundary
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set depth [expr {$pin eq "lane_rst_n" ? round(0.048 * $dbu) : [$box dy] + 1}]
+    if {$n < 4} {
+      lassign [list [expr {$edge - $depth}] $edge] y1 y2
+    } else {
+      lassign [list 0 $depth] y1 y2
+    }
+    set bterm [$block findBTerm [cluster_port_name $pin $n]]
+    if {[llength [$bterm getBPins]]} {
+      error "cluster ports: [$bterm getName] is placed already"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer [$box xMin] $y1 [$box xMax] $y2
+    $bpin setPlacementStatus FIRM
   }
 }
 
