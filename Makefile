@@ -236,7 +236,7 @@ ci-function-top:
 ci-equivalence: ci-lane
 	$(MAKE) equivalence-lane EQ_LANE_NETLIST=$(LANE)/$(LANE_PLACED).v
 
-ci: ci-function-lane ci-function-top ci-lane ci-equivalence test-check-floorplan ci-early
+ci: ci-function-lane ci-function-top ci-lane ci-equivalence test-check-floorplan test-layout-hooks ci-early
 
 # Every level from committed files to GDS and sign-off, one sign-off run at a
 # time, then the target scripts on the final databases. Each level is made in

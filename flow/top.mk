@@ -29,15 +29,19 @@ top-clock-tree: $(TOP)/5_2_repair.odb
 .PHONY: top-clock-tree
 
 # routing
-$(eval $(call inputs,$(TOP)/6_1_global_route,$(TOP)/5_2_repair.odb $(TOP_ALL_CONSTRAINTS) $(TOP_BACK_SETTINGS) flow/top/global_route.tcl))
+$(eval $(call inputs,$(TOP)/6_1_global_route,$(TOP)/5_2_repair.odb $(TOP_ALL_CONSTRAINTS) $(TOP_BACK_SETTINGS) flow/top/global_route.tcl tools/layout_hooks.tcl))
 $(eval $(call inputs,$(TOP)/6_2_detail_route,$(TOP)/6_1_global_route.odb $(TOP)/6_1_global_route.guide $(TOP_CONSTRAINTS) $(TOP_BACK_SETTINGS) flow/top/detail_route.tcl))
-$(eval $(call inputs,$(TOP)/6_final,$(TOP)/6_2_detail_route.odb $(TOP_ALL_CONSTRAINTS) $(TOP_BACK_SETTINGS) flow/top/final.tcl))
+$(eval $(call inputs,$(TOP)/6_3_eco,$(TOP)/6_2_detail_route.odb $(TOP_ALL_CONSTRAINTS) $(TOP_BACK_SETTINGS) flow/top/eco.tcl))
+$(eval $(call inputs,$(TOP)/6_final,$(TOP)/6_3_eco.odb $(TOP_ALL_CONSTRAINTS) $(TOP_BACK_SETTINGS) flow/top/final.tcl))
 
 $(TOP)/6_1_global_route.odb $(TOP)/6_1_global_route.def $(TOP)/6_1_global_route.guide &: $(TOP)/6_1_global_route.sum
 	$(call run_layout,$(TOP_BACK_ENV),flow/top/global_route.tcl,$(TOP)/logs/6_1_global_route.log)
 
 $(TOP)/6_2_detail_route.odb $(TOP)/6_2_detail_route.def &: $(TOP)/6_2_detail_route.sum
 	$(call run_layout,$(TOP_BACK_ENV),flow/top/detail_route.tcl,$(TOP)/logs/6_2_detail_route.log)
+
+$(TOP)/6_3_eco.odb $(TOP)/6_3_eco.def &: $(TOP)/6_3_eco.sum
+	$(call run_layout,$(TOP_BACK_ENV),flow/top/eco.tcl,$(TOP)/logs/6_3_eco.log)
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/6_final.sum
 	$(call run_layout,$(TOP_BACK_ENV),flow/top/final.tcl,$(TOP)/logs/6_final.log)

@@ -8,12 +8,31 @@ read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
+# xbar stage regions
+# The regions hold the two xbar register stages where global placement put
+# them, at the split of the run across the die. Left in place, they also
+# keep every other cell out, so the repair buffers of the 512 wires into
+# and out of the second stage piled up at its west edge, and global route
+# overflowed there (F2g). The registers stay where they are and the regions
+# are taken away before repair.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  puts "region [$group getName]: [llength [$group getInsts]] registers released"
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
+
 # port buffers
 # The cluster ports sit right over their lane pins with no row between, and
 # the lane buffers them on its own side, so their nets are kept as they are.
 # Every other port that switches gets a buffer, and the short net between
 # port and buffer is then kept too. The clock ports are left to the tree.
-set block [ord::get_db_block]
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if {$net != "NULL" && [regexp {_[0-7](\[\d+\])?$} [$port getName]]} {

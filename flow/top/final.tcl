@@ -4,7 +4,7 @@ source [file dirname [info script]]/measure.tcl
 set_threads
 
 read_corners $scene_corners
-read_db $::env(RESULTS_DIR)/6_2_detail_route.odb
+read_db $::env(RESULTS_DIR)/6_3_eco.odb
 
 filler_placement $fill_cells
 global_connect

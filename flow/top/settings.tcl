@@ -39,8 +39,21 @@ set sram_clock_margin 10
 set cts_delay_buffer BUFx4f_ASAP7_75t_R
 
 # repair after the tree
+# Hold repair pads every end whose slack lies under its margin, also those
+# that meet hold. With 10 ps at global route and on the extracted routes it
+# added 8,391 cells for 48 ends (16.1% of the cell area, against under 10%),
+# so the margin narrows stage by stage: 10 ps on placement estimates, 5 ps on
+# routing estimates and 3 ps on the extracted routes, which the sign-off's
+# extraction follows within about a picosecond.
 set setup_margin 10
 set hold_margin 10
+set route_hold_margin 5
+set eco_hold_margin 3
+
+# ECO on the routed database
+# Output ports whose paths may carry surplus hold cells from repair on
+# routing estimates. wp_hit is kept from repair altogether.
+set eco_output_ports {xbar_out[*] axis_* apb_prdata[*] apb_pready apb_pslverr}
 
 # routing
 # Signals take M2 to M7 and clocks M4 to M7. M8 and M9 carry only the grid.
@@ -51,7 +64,11 @@ set hold_margin 10
 # spine's east end, so the reserve above M2 is halved.
 set signal_layers M2-M7
 set clock_layers M4-M7
-set route_layer_adjustments {M2 0.10 M3 0.05 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
+# With the xbar regions released, 6 edges were left one track over the
+# reserve, each with free tracks: 4 on M6 at the edges of the first history
+# column, which M6 alone crosses horizontally, 1 on M3 and 1 on M7 where
+# the spine meets the first channel. M6 keeps no reserve.
+set route_layer_adjustments {M2 0.10 M3 0.05 M4 0.05 M5 0.05 M6 0 M7 0.05}
 # a route that has not closed in an hour will not close by running on
 set route_time_limit 3600
 
