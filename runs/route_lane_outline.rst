@@ -103,3 +103,62 @@ recording run writes.
 
 R5 gave the same figures but for ``wp_hit``. A lane run takes 16 minutes on
 four threads (``make lane``), and a whole sign-off run about 25 minutes.
+
+R7: tap inputs asynchronous in shift mode
+-----------------------------------------
+
+R6 missed the hold-buffer target (8.71%). On R6's routed database the tap
+path into ``u_capture.g_shadow[1].word[50]`` met hold by 207 ps at SS in
+func mode with three hold buffers (160 ps at SS) on it; they served only
+shift mode, where the taps counted from the mean ``scan_clk`` arrival with
+no minimum delay while the shadows clock behind their gates:
+
+.. code-block:: text
+
+   scene          required  arrival   slack     (with the three buffers)
+   func_slow        311.85   519.18   207.33
+   shift_slow       352.10   474.54   122.44
+   shift_typical    256.86   333.22    76.35
+   shift_fast       205.65   253.97    48.32
+
+In shift mode ``scan_en`` = 1 deselects every D pin that a tap reaches
+(design review R30). R7 first cut hold from ``tap`` and ``strobe`` in shift
+mode with a false path alone, which took the hold cells from 5,050 to 1,371.
+Sign-off refused that form in its port checks:
+
+.. code-block:: text
+
+   FAIL  constrained  18 of 19 items passed
+         fail port_hold: 1537 ports are timed against a clock for setup, with hold cut
+         (give an asynchronous one a set_max_delay): strobe, tap[0], tap[1000] ...
+
+The shift constraints now take ``tap`` and ``strobe`` as asynchronous there:
+no input delay, ``set_max_delay 3500`` and no hold check. The layout came out
+the same from both forms (the same ``6_final.def``, md5
+ecf0ccaeb43e9c5b5c7092fd38dfbcb5), four threads as always.
+
+.. code-block:: text
+
+   target scripts on R7's 6_final.def
+   1371 hold buffers, 93.0 of 4074.0 um2 of cells
+   PASS hold_share lane: 2.28% against under 8%
+   PASS slvt_share lane: 0.82% against at most 25%
+   REPORT cells lane: 23179 cells (105% of the estimate of 22000)
+
+The abstract of R7 also gives the pins on the tap edge, and the M3 and M5
+cover, one database unit short of the lane's edge (design review R31).
+
+The whole sign-off run on R7 with ``--record`` (4,151 s on four jobs beside
+the top's runs) passed all 27 checks in both modes:
+
+.. code-block:: text
+
+   PASS  constrained  19 of 19 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   figures: die_area_um2=6985.8 cell_area_um2=4074 power_mw=3.9269 setup_slack_ns=0.005529
+            hold_slack_ns=0.007595 exceptions=21 excepted_endpoints=10468
+   SIGNOFF PASS sce_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup slack is 6.5 ps less than R6's (+12.1 ps), with the hold cells of the
+tap inputs gone from the shadows' D paths.

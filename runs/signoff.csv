@@ -1,18 +1,18 @@
 name,figure,value
 sce_lane,bench_drain_cycles,206
-sce_lane,cell_area_um2,4370.69
+sce_lane,cell_area_um2,4073.99
 sce_lane,core_area_um2,6805.24
 sce_lane,die_area_um2,6985.8
-sce_lane,excepted_endpoints,6626
-sce_lane,exceptions,19
-sce_lane,hold_slack_ns,0.006571
+sce_lane,excepted_endpoints,10468
+sce_lane,exceptions,21
+sce_lane,hold_slack_ns,0.007595
 sce_lane,max_delays_ns,6.226
 sce_lane,period_ns,1.176
-sce_lane,power_mw,4.01881
-sce_lane,setup_slack_ns,0.012053
+sce_lane,power_mw,3.92691
+sce_lane,setup_slack_ns,0.005529
 sce_lane,synth_cells,18524
 sce_lane,timed_endpoints,22432
-sce_lane,wire_length_um,226675
+sce_lane,wire_length_um,223878
 sce_top,bench_drain_cycles,206
 sce_top,cell_area_um2,4436.84
 sce_top,core_area_um2,80092.5
