@@ -155,6 +155,18 @@ lassign [least_sram_lead 1] worst_lead best_lead
 puts [format "sram clock lead: least %.1f ps, most %.1f ps, target %d ps, %d delay buffers" \
   $worst_lead $best_lead $sram_clock_lead $delay_buffers]
 
+# port buffers
+# Sign-off wants a buffer at each port that switches, clock ports too. The
+# one at a root port goes in after the tree, right beside the pin, so that it
+# costs a single cell delay on every sink of the clock alike.
+foreach name {swp_clk xbar_clk apb_clk} {
+  set pin [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set units [$block getDbUnitsPerMicron]
+  set location [list [expr {double([$pin xMax]) / $units + 1.0}] [expr {double([$pin yMin]) / $units}]]
+  insert_buffer -net $name -buffer_cell $cts_root_buffer -location $location \
+    -buffer_name clkbuf_port_$name -net_name clknet_port_$name
+}
+
 report_clock_tree {swp_clk xbar_clk apb_clk} $lane_latency
 
 # lane scan clocks

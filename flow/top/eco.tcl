@@ -24,8 +24,7 @@ global_route -start_incremental
 # xbar_out paths, which then missed setup at SS by up to 22 ps on the
 # extracted routes, against an output budget that counts from the mean
 # clock arrival. Each hold cell on a path to an output port goes again,
-# largest delay first, while every scene keeps the ECO's hold margin on that
-# port.
+# largest delay first, while every scene keeps its margin on that port.
 proc hold_cell_delays {port} {
   set slacks {}
   set delays {}
@@ -60,7 +59,7 @@ foreach port [get_ports -quiet $eco_output_ports] {
       set cell [lindex $entry 0]
       set fits 1
       dict for {scene_name slack} $slacks {
-        if {![dict exists $delays $cell $scene_name] || $slack - [dict get $delays $cell $scene_name] < $eco_hold_margin} {
+        if {![dict exists $delays $cell $scene_name] || $slack - [dict get $delays $cell $scene_name] < $eco_port_hold_margin} {
           set fits 0
         }
       }

@@ -39,16 +39,20 @@ set sram_clock_margin 10
 set cts_delay_buffer BUFx4f_ASAP7_75t_R
 
 # repair after the tree
-# Hold repair pads every end whose slack lies under its margin, also those
-# that meet hold. With 10 ps at global route and on the extracted routes it
-# added 8,391 cells for 48 ends (16.1% of the cell area, against under 10%),
-# so the margin narrows stage by stage: 10 ps on placement estimates, 5 ps on
-# routing estimates and 3 ps on the extracted routes, which the sign-off's
-# extraction follows within about a picosecond.
+# Hold repair with a margin above zero also pads ends that meet hold
+# narrowly. With 10 ps at global route and on the extracted routes it added
+# 8,391 cells for 48 ends (16.1% of the cell area, against under 10%), and
+# with 5 and 3 ps still 5,068 (12.0%, top R10), although every end met hold
+# by 9.6 ps on the extracted routes before the last repair. Placement keeps
+# 10 ps for its rough estimates; routing and the extracted routes take a
+# margin just under zero, which mends only ends that miss.
 set setup_margin 10
 set hold_margin 10
-set route_hold_margin 5
-set eco_hold_margin 3
+set route_hold_margin -0.001
+set eco_hold_margin -0.001
+# Hold cells on an output port's path go again only while every scene keeps
+# this much.
+set eco_port_hold_margin 3
 
 # ECO on the routed database
 # Output ports whose paths may carry surplus hold cells from repair on
