@@ -247,6 +247,7 @@ signoff:
 	$(MAKE) lane-signoff || status=1; \
 	$(MAKE) top-signoff || status=1; \
 	$(MAKE) -k targets || status=1; \
+	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k views || status=1; \
 	exit $$status
 

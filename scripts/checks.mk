@@ -9,7 +9,8 @@ FOUR_STATE := python3 scripts/four_state.py
 CHECKS := $(BUILD)/checks
 CASES := tests/cases
 
-.PHONY: scan-shift scan-shift-lane scan-shift-top test-scan-shift four-state test-four-state own-checks test-own-checks
+.PHONY: scan-shift scan-shift-lane scan-shift-top test-scan-shift four-state test-four-state own-checks test-own-checks \
+	check-pin-buffers test-check-pin-buffers
 
 scan-shift-lane: $(LANE)/$(SCAN_STAGE).v $(LANE)/scan_chains.txt
 	$(SCAN_SHIFT) --level lane --netlist $(LANE)/$(SCAN_STAGE).v --chains $(LANE)/scan_chains.txt \
@@ -41,9 +42,22 @@ test-four-state:
 	$(FOUR_STATE) --rtl-root $(CHECKS)/four_state/reset_removed --out $(CHECKS)/four_state/reset_removed $(SIMULATE) \
 		--expect-fail "axis_tvalid is x"
 
-own-checks: scan-shift four-state
+# Each cluster pin of the lane meets one buffer inside the lane, since the
+# top's ports lie on those pins with no room for a buffer of their own.
+CLUSTER_PINS := (tap|wp_hit)\[[0-9]+\]|strobe|lane_clk|lane_rst_n
+check-pin-buffers: $(LANE)/6_final.v scripts/check_pin_buffers.py
+	python3 scripts/check_pin_buffers.py --netlist $< --module sce_lane --ports '$(CLUSTER_PINS)'
 
-test-own-checks: test-scan-shift test-four-state test-targets
+# a block with one port wired straight into a gate must be refused
+test-check-pin-buffers: scripts/check_pin_buffers.py
+	python3 scripts/check_pin_buffers.py --netlist tests/cases/pin_buffers/good.v --module blk --ports '$(CLUSTER_PINS)'
+	@if python3 scripts/check_pin_buffers.py --netlist tests/cases/pin_buffers/bad.v --module blk --ports '$(CLUSTER_PINS)'; then \
+		echo "check_pin_buffers passed a port without its buffer"; exit 1; fi
+	@echo "check_pin_buffers: bad case refused as expected"
+
+own-checks: scan-shift four-state check-pin-buffers
+
+test-own-checks: test-scan-shift test-four-state test-targets test-check-pin-buffers
 
 # targets that the sign-off command does not measure
 TARGETS := python3 scripts/targets.py
