@@ -83,6 +83,15 @@ set reset_pins [get_pins {u_lane_*/lane_rst_n u_lane_*/swp_rst_n}]
 set_max_delay 1150 -ignore_clock_latency -through $reset_pins
 set_false_path -hold -through $reset_pins
 
+# Taps and strobes in shift mode: the lane's shift constraints take them as
+# asynchronous, since every register that they reach is a scan flop whose D
+# pin scan_en = 1 deselects, or a clock gate that it holds open (design
+# review R30). Those port exceptions are dropped with the lane's others, so
+# the hold half is given here end to end; setup keeps the top's budget.
+if {$mode eq "shift"} {
+    set_false_path -hold -from [get_ports {tap_* strobe_*}]
+}
+
 # slack per clock
 set summary [open [file join $report_dir flat_${mode}_$corner.tsv] w]
 puts $summary "clock\tsetup_wns\tsetup_tns\tsetup_failing\thold_wns\thold_tns\thold_failing"
