@@ -300,3 +300,57 @@ constraints and layout scripts where it names them.
      - The cut is the pin's width plus 0.072 um each side (0.168 um), and no
        other M5 pin stands on the next track.
      - top routing and drc
+   * - R30
+     - The lane's hold buffers took 8.71% of its cell area against under 8%
+       (lane R6). Traced on the routed lane, the tap path into
+       ``u_capture.g_shadow[1].word[50]`` met hold by 207 ps at SS in func
+       mode and carried three hold buffers (160 ps at SS): they served only
+       shift mode, where the tap inputs counted from the mean ``scan_clk``
+       arrival with no minimum delay while the shadows clock behind their
+       gates, and FF missed by about 40 ps without them. In shift mode
+       ``scan_en`` = 1 deselects every D pin that a tap reaches.
+     - medium
+     - In shift mode ``tap`` and ``strobe`` are taken as asynchronous: their
+       paths keep the 3500 ps shift budget as a ``set_max_delay``, and their
+       hold is not checked, with the scan shift simulation as proof that
+       every flop loads its scan input there. A hold false path alone on
+       ports with an input delay was refused by the sign-off's port checks.
+     - lane hold-buffer share from the final database (lane R7), lane
+       sign-off slack and port checks in both modes
+   * - R31
+     - The sign-off's extraction of the top stopped with ODB-0420 (a port
+       wholly inside an instance's pin) on every routed top, so no timing,
+       clock, electrical, power or drop check of the top had run. Each
+       cluster port lay on the die edge with exactly the shape of its lane
+       pin. Where ``lane_rst_n`` also has a wire, to the APB block's reset
+       observer, a wire inside both the port and the pin then stopped it
+       with ODB-0390 (a short between two terminals).
+     - high
+     - The lane's abstract gives each pin on its tap edge, and the cover on
+       M3 and M5, one database unit short of the edge, and the top's ports
+       keep the pin's whole shape from the layout, so no port lies wholly
+       inside a pin and no port reaches the cover. ``lane_rst_n``'s port
+       covers only the pin's last 48 nm at the edge. A trial with ports one
+       unit longer than the pin at its inner end put every port into the
+       cover (12,421 router shorts on M3 and M5) and is not used.
+     - top sign-off parasitics, routing and lvs
+   * - R32
+     - The top's hold repair padded every end under its 10 ps margin, also
+       ends that met hold, at global route and again on the extracted
+       routes: 8,391 cells for 48 ends, which took the hold-buffer share to
+       16.1% against under 10% (trial on lane R7's views).
+     - medium
+     - The margin narrows stage by stage: 10 ps on placement estimates, 5 ps
+       on routing estimates and 3 ps on the extracted routes, where an ECO
+       stage also takes back every hold cell on an output port's path that
+       every scene can spare.
+     - top hold-buffer share from the final database, top sign-off slack
+   * - R33
+     - The regions that hold the two xbar register stages also kept every
+       other cell out, so the repair buffers of the 512 wires into and out
+       of the second stage piled up at its west edge (0.72 of the rows
+       there), and global route overflowed on 56 gcells there (F2g).
+     - medium
+     - The regions hold the registers through global placement and are
+       released before repair.
+     - top global route

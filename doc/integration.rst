@@ -23,6 +23,15 @@ split at the spine's height. ``lane_rst_n`` is
 reached from M7 through a 3.0 x 1.2 um window in the lane's M6 cover above
 its M5 pin.
 
+Each cluster port of the top lies on the die edge on its lane pin, with the
+pin's shape from the lane's layout, and the lane buffers each of these pins
+on its own side (``make check-pin-buffers``). The lane's abstract gives these
+pins, and its M3 and M5 cover, one database unit short of the lane's edge,
+so that no port lies wholly inside a lane pin, which the sign-off's
+extraction refuses. The ``lane_rst_n`` ports cover only the pin's last 48 nm
+at the edge, since the top's wire to the APB block's reset observer lands on
+the same pin (design review R31).
+
 Hand-off views
 --------------
 
@@ -83,11 +92,9 @@ is ``sce_lane`` or ``sce_top``.
      - ``views-lane``
      - ``pins/cluster_order.tcl`` and the lane's ``6_final.odb``
 
-The lane's views were last made from its final database of lane R6 (commit
-76df920, 93.744 x 74.52 um). The top has no detailed route on its present
-floorplan, so its views have only been made from a database after repair,
-with placement parasitics in place of the extraction, to try the scripts;
-none of those files is a hand-off view.
+The lane's views were last made from its final database of lane R7 (93.744
+x 74.52 um, flow at commit 3e8daf3). The top's views have not yet been made
+from its final database of top R11.
 
 The project's constraints take their reference pins and the hold budget of
 ``wp_hit`` from the mean clock arrival, which the sign-off helper measures at
@@ -185,11 +192,11 @@ each lane, beside its ``lane_clk`` pin. The constraints take ``scan_clk`` as
 held low in func mode and the functional clock ports as held low in shift
 mode.
 
-Insertion is the arrival at the registers from the clock port, derates
-included, at SS unless another corner is named. Lane figures are from the
-whole sign-off run on lane R6 (commit 76df920). Top figures are the flow's
-estimates on placement parasitics after repair on floorplan F2g, and are not
-sign-off figures.
+Insertion is the arrival at the registers from the clock port, at SS unless
+another corner is named. Lane figures are from the whole sign-off run on lane
+R7, derates included. Top figures are from the target scripts on the final
+database of top R11, with wires estimated from placement and no derates; the
+top's sign-off run judges its clocks by its own bars.
 
 .. list-table::
    :header-rows: 1
@@ -206,46 +213,45 @@ sign-off figures.
      - ``scan_clk``, through the top's branch to the lane's ``scan_clk``
        pin (last row) and the lane's multiplexer
      - 350 ps (built to about 250 ps), 80 ps skew
-     - mean 256.6 ps at SS, 183.9 ps at TT and 144.0 ps at FF from the lane
-       pin (lane R6)
-     - not measured on lane R6, because the project's clock script last ran
-       on the routed lane R3 (11.7 ps)
+     - mean 271.3 ps at SS, 194.3 ps at TT and 151.4 ps at FF from the lane
+       pin (lane R7); 272.6 ps mean, 264.6 to 281.4 ps, by the target scripts
+     - 16.7 ps (target scripts, lane R7)
    * - ``swp_clk``
      - ``swp_clk``, through the top's tree to the top's registers and to
        every lane's ``swp_clk`` pin
      - ``scan_clk``, through the same multiplexer and trees
      - 595 ps through both levels (345 ps to the lane pins, at most 250 ps
        inside a lane), 100 ps skew over both levels
-     - mean 182.6 ps at SS, 130.4 ps at TT and 102.1 ps at FF inside a lane
-       from its pin (lane R6). Mean 526.2 ps at the top's registers (top
-       F2g, estimate)
-     - 14.6 ps over both levels (top F2g, estimate). Inside a lane not
-       measured on R6, as for ``lane_clk``
+     - mean 183.5 ps at SS, 130.9 ps at TT and 102.4 ps at FF inside a lane
+       from its pin (lane R7). Mean 579.4 ps at the top's registers and 561.8
+       ps over both levels (top R11)
+     - 38.9 ps over both levels, 11.4 ps at the top's registers (top R11)
    * - ``xbar_clk``
      - ``xbar_clk``, through the top's tree
      - ``scan_clk``, through the same multiplexer and tree
      - 350 ps, 80 ps skew
-     - 348.8 ps (top F2g, estimate)
-     - not measured on F2g, whose record gives the insertion only
+     - 409.4 ps, over the 350 ps budget (top R11; listed in the open items)
+     - 2.9 ps (top R11)
    * - ``apb_clk``
      - ``apb_clk``, through the top's tree
      - ``scan_clk``, through the same multiplexer and tree
      - none
-     - not measured on F2g, since the clock has no budget
-     - not measured on F2g, as above
+     - 267.4 ps (top R11)
+     - 4.2 ps (top R11)
    * - lane ``scan_clk`` pins
      - held low
      - ``scan_clk``, on a branch of its own that timing repair leaves alone
      - balanced against the top's registers, less the lane's own insertion
-     - pins at 282.8 ps against a target of 230.2 ps (top F2g, estimate)
-     - not measured, because no shift-mode clock report of the whole design
-       has been made on F2g
+     - pins at 261.3 to 262.1 ps against a target of 235.1 ps after the tree
+       (top R11, flow's estimate)
+     - 0.8 ps between the eight pins (same run)
 
 In shift mode only the arrival at the lane ``scan_clk`` pins has been
 measured, and the other registers take ``scan_clk`` through the functional
 trees behind their multiplexers. The top's constraints take the lane's mean
-``lane_clk`` arrival on R6 as numbers for ``wp_hit`` (see Timing
-exceptions).
+``lane_clk`` arrival on lane R6 as numbers for ``wp_hit`` (see Timing
+exceptions); lane R7's is 14.7 ps later at SS, so the bound is that much
+tighter than the budget.
 
 Power-up
 ~~~~~~~~
@@ -483,6 +489,17 @@ timed as usual in both modes (design review R20).
      - ``scan_en`` = 0 deselects every scan input and ``scan_out`` carries no
        functional value, so the ports keep the shift budget as a loose bound.
      - none inside one clock (port bound)
+   * - lane
+     - ``set_max_delay 3500``, ``set_false_path -hold``, shift mode only, in
+       place of the input delays
+     - from ``tap`` and ``strobe``
+     - Every register that they reach is a scan flop whose D pin
+       ``scan_en`` = 1 deselects, or a clock gate that ``scan_en`` = 1 holds
+       open, so in shift mode they are taken as asynchronous within the
+       3500 ps shift budget. Hold repair had put about 2,400 delay cells on
+       these inputs for this check alone (design review R30).
+     - none inside one clock (port bound); the scan shift simulation shows
+       that no flop loads its D input in shift mode
    * - top
      - ``set_max_delay 1176``, ``set_false_path -hold``
      - from the APB block's requester (``u_apb.target*.u_source.cfg_req*``,
@@ -658,15 +675,14 @@ pins and each lane 0.6% inside it.
      - run
    * - lane
      - 0.6% from its M6 supply pins
-     - 0.36% (2.5 mV)
-     - whole sign-off run on lane R6 (commit 76df920)
+     - 0.22% (1.5 mV)
+     - whole sign-off run on lane R7
    * - top
      - 2.4% from the bumps to the lane supply pins
-     - not measured
-     -
+     - 1.78% on VDD, 1.89% on VSS (12.4 and 13.2 mV)
+     - sign-off run on top R11, at its power on the workload at TT
 
-The top's drop has not been measured, because the top has no routed layout
-on its present floorplan (F2g).
+The two levels' drops add to at most 2.11%, within the 3% of each rail.
 
 Hold buffers
 ------------
@@ -682,21 +698,18 @@ top.
      - hold cells
      - database
    * - lane
-     - 8.71%, missed
-     - 5,050
-     - final database of lane R6
+     - 2.28%
+     - 1,371
+     - final database of lane R7
    * - top
-     - 4.25%, estimate
-     - 1,672
-     - floorplan F2g after repair, not a final database
+     - 4.75%
+     - 2,347
+     - final database of top R11
 
-The lane's figure is from its final database and stands in the pending list
-of open items. Of its buffers, 2,436 hold the tap inputs for the shadow
-registers, whose clock arrives about 317 ps after ``lane_clk`` at SS behind
-their clock gates, later than the cluster's 300 ps hold, and 527 serve the
-shadow's scan paths. The top has no final database on its present
-floorplan. The last routed top (R5), which F2g replaced, measured 12.93%
-(6,970 buffers) on its final database.
+Both figures are from the target scripts on the final databases. Lane R6
+held 2,436 more cells on the tap inputs, for shift mode alone, and missed
+with 8.71% (design review R30); top R10 padded ends that met hold and missed
+with 11.98% (design review R32).
 
 Estimates
 ---------
@@ -705,24 +718,18 @@ Figures that rest on the items below are estimates, not sign-off figures.
 
 * The SRAM macros have typical views only (0.7 V, 25 C), derated by 10% at
   every corner. Every timing and power figure that involves them is an
-  estimate. This covers the top's setup and hold after repair on F2g
-  (``swp_clk`` +19.1 ps and ``xbar_clk`` +0.4 ps at SS, hold at least
-  +11.6 ps at FF), the match loop and SRAM hold budgets, the top's hold-buffer
-  share, part of which holds the SRAM inputs, and the top's power and IR drop
-  once they are measured.
+  estimate: the top's slack on the match loop and at the SRAM inputs, the
+  SRAM share of the top's hold buffers (950 cells on R10), and the top's
+  power (68.9 mW on R11, with 1.5 mW for each register file and 3 mW for
+  each capture buffer) and drop.
 * The top is built and timed with the lane as its abstract (its LEF and
-  timing model). The top's slack on F2g rests on the model's timing arcs, and
-  ``swp_clk`` skew over both levels (14.6 ps) and the target of the lane
-  ``scan_clk`` branch (230.2 ps) take the lane's clock insertion from it. The
-  top's ``wp_hit`` bounds use the lane's mean arrival from its sign-off as
-  numbers.
+  timing model). The top's slack rests on the model's timing arcs, and the
+  clock figures over both levels and the target of the lane ``scan_clk``
+  branch take the lane's clock insertion from it. The top's ``wp_hit``
+  bounds use the lane's mean arrival from lane R6's sign-off as numbers.
 * In shift mode the lane's timing model has only ``lane_clk`` checks, so the
-  lane pins (tap, strobe, configuration link and ``scan_in``) and the top's
-  ``wp_hit`` and ``scan_out`` ports are not timed at the top in that mode.
-  Only flat timing of both netlists covers them, and it has not been run on
-  F2g.
-* Every top figure on F2g rests on placement parasitics, because the top has
-  no detailed route.
+  lane pins are not timed at the top in that mode; flat timing of both
+  netlists (``make targets-flat``) times them.
 
 The lane's figures come from its own sign-off on extracted parasitics and rest
 on neither.
@@ -732,7 +739,8 @@ Status
 
 The design is not signed off. Sign-off runs at each level with
 ``signoff/sce_lane.toml`` and ``signoff/sce_top.toml``, the lane first. The
-lane gives SIGNOFF PASS on R6, and the top has not been signed off because
-its global route on F2g is still over capacity. Every open item stands in
-``signoff/pending`` with its best figure and its cause, and the measured
-results of each run are kept in ``runs/``.
+lane gives SIGNOFF PASS on R7. The top's sign-off on R11 passes its timing,
+power, drop and function checks and leaves routing, DRC and LVS open at the
+register files' pin edges. Every open item stands in ``signoff/pending``
+with its best figure and its cause, and the measured results of each run are
+kept in ``runs/``.

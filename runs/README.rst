@@ -201,14 +201,23 @@ cells leave out fill and taps.
      - 26,820
      - 8.71%
      - :doc:`route_lane_outline`
+   * - R7
+     - GDS, views, whole sign-off with record
+     - +5.5 / 0
+     - +7.6
+     -
+     - 0
+     - 4,074
+     - 23,179
+     - 2.28%
+     - :doc:`route_lane_outline`
 
-R6 is the current lane (commit 76df920). Every check of its whole sign-off
-passed in both modes; its figures are in ``runs/signoff.csv``. It misses the
-hold-buffer target: 5,050 buffers and 8.71% of the cell area against under
-8%. Of them, 2,436 hold the tap inputs for the shadow registers, whose clock
-arrives about 317 ps after lane_clk at SS behind their clock gates, later
-than the cluster's 300 ps hold, and 527 serve the shadow's scan paths that
-the narrowed exceptions now time (R20). SLVT is 7.6% of the cell area.
+R7 is the current lane: R6's outline and flow, with ``tap`` and ``strobe``
+taken as asynchronous in shift mode, where ``scan_en`` deselects every D pin
+that they reach (design review R30). Its hold buffers fall from 5,050
+(8.71%) to 1,371 (2.28% of the cell area), and its whole sign-off passes
+every check in both modes. R6 passed too but missed the hold-buffer target:
+2,436 of its buffers held the tap inputs for shift mode alone.
 
 R3 was the lane before the die-area outline. In its whole sign-off run every check met its
 limits, and the verdict is FAIL only because 22 rows of the pending list
@@ -335,9 +344,69 @@ global-route trials of :doc:`route_top_channel`.
      -
      - 5.59% after repair (xbar_clk tree 366.3 ps)
      - :doc:`floorplan_top_outline`
+   * - top R6
+     - global route (over the reserve)
+     - not judged
+     - not judged
+     - 6 edges, 1 track each
+     -
+     -
+     -
+     -
+     - :doc:`route_top_outline`
+   * - top R7
+     - GDS (lane R6's views)
+     - flow final swp_clk +5.1, xbar_clk -22.2
+     - flow final met
+     - 3 edges over the reserve, none short
+     - 6,167 router markers
+     -
+     -
+     -
+     - :doc:`route_top_outline`
+   * - top R8
+     - GDS, not used (ports into the lane's cover)
+     - -289.6 after repair at global route
+     - not judged
+     -
+     - 17,525 router markers
+     -
+     -
+     -
+     - :doc:`route_top_outline`
+   * - top R9
+     - GDS, ECO stage
+     - flow final +22.4 / +13.4
+     - flow final +58.3 (SS)
+     -
+     - 5,262 router markers
+     - 4,729
+     - 41,918
+     - 16.1%
+     - :doc:`route_top_outline`
+   * - top R10
+     - GDS, whole sign-off (extraction runs)
+     - sign-off met in both modes; flow final swp_clk +27.3, xbar_clk +23.3
+     - sign-off met; flow final +9.7 (FF)
+     - 9 edges over the reserve, none short
+     - 5,451 router markers; sign-off routing and drc open, lvs 185 shorts
+     - 4,531
+     - 40,308
+     - 11.98%
+     - :doc:`route_top_outline`
+   * - top R11
+     - GDS, whole sign-off
+     - flow final swp_clk +21.4, xbar_clk +5.5
+     - flow final -1.0 (shift, FF, one end)
+     - 8 edges over the reserve, none short
+     - 4,969 router markers
+     - 4,116
+     - 34,012
+     - 4.7%
+     - :doc:`route_top_outline`
 
-Top F2g is the current top: the outline of the die-area goal (454.032 x
-169.56 um, 76,986 um\ :sup:`2`, 51.9% top utilization), not yet routed.
+Top R11 is the current top, on floorplan F2g: the outline of the die-area
+goal (454.032 x 169.56 um, 76,986 um\ :sup:`2`, 51.9% top utilization).
 Top R5 was the last routed top. Its flat timing reads the flow's own extraction
 of the top, with the shorted wires as they are, and the lane's sign-off
 extraction, so its slack figures are not sign-off figures.

@@ -12,38 +12,45 @@ design is built in ASAP7 for 850 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 ![Routed top level](runs/images/sce_top_routed.png)
 
-The picture shows the last routed top (R5, 484.7 x 165.2 um), which missed
-the die-area goal. The design is **not signed off**. The lane gives SIGNOFF PASS
-in both modes at the new outline (lane R6, recorded in `runs/signoff.csv`). The top has a floorplan that meets the die-area goal
-(F2, 454.0 x 169.6 um) and meets timing after repair on the flow's estimates,
-but its global route is still over capacity in the spine, by one or two
-tracks on 56 gcells, so it has no detailed route, GDS or sign-off figures yet.
-Every open item stands in `signoff/pending`. The RTL is frozen at commit
-b28cbda (`runs/rtl_freeze.rst`). The bench's run `reset_window` fails on it
-and is kept as a listed miss: a lane read cut by a lane reset in its last
-three `apb_clk` cycles returns its later bytes as zero (`tb/README.rst`). Figures below come from commit 76df920 for
-the lane and from the working floorplan F2g for the top unless the run
-column says otherwise.
+The picture shows the routed top R11 (454.0 x 169.6 um): the eight lanes in
+two rows under the supply straps, the spine between them and the compressor
+block with its 22 SRAMs at the east end. The design is **not signed off**.
+The lane gives SIGNOFF PASS in both modes (lane R7, recorded in
+`runs/signoff.csv`). The top is routed to GDS on the die-area outline and its
+whole sign-off runs, with extraction, for the first time: slack, power,
+drop, corners and the function checks pass, and routing, DRC and LVS stay
+open at the register files' pin edges, where the
+kit's register-file abstract puts half of its signal pins beside its own M4
+supply stripes. Two checks cannot serve the top's abutted cluster ports and
+stand as `tool:` rows with the project's own checks in their place. Every
+open item stands in `signoff/pending` with its figure and cause. The RTL is
+frozen at commit b28cbda (`runs/rtl_freeze.rst`). The bench's run
+`reset_window` fails on it and is kept as a listed miss: a lane read cut by a
+lane reset in its last three `apb_clk` cycles returns its later bytes as zero
+(`tb/README.rst`). The figures below come from the layouts of lane R7 and
+top R11, built from the flow at commit 3e8daf3, unless the run column says
+otherwise. `make signoff` has not been run from a clean checkout, so no
+release has been cut.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| lane sign-off, both modes | SIGNOFF PASS | **SIGNOFF PASS** (27 checks passed), recorded in `runs/signoff.csv` | lane R6, commit 76df920, `runs/signoff_lane.rst` |
-| top sign-off | SIGNOFF PASS | not run on F2: no detailed route (global route 56 gcells, 69 tracks over capacity) | top F2g, `runs/floorplan_top_outline.rst` |
-| die area | at most 7,000 um2 a lane, 77,000 um2 the die | lane 6,985.8 um2 (sign-off); die 76,986 um2 (454.032 x 169.56 um) | lane R6; top F2 floorplan |
-| swp_clk 850 MHz, setup at SS | slack >= 0 | lane +12.1 ps (sign-off); top +19.1 ps after repair (flow's estimate) | lane R6, top F2g |
-| lane_clk 800 MHz, setup at SS | slack >= 0 | lane met (sign-off); wp_hit in the lane +196 ps (flow's extraction); lane_clk mean arrival 256.6 ps | lane R6 |
-| xbar_clk 1 GHz, setup at SS | slack >= 0 | +0.4 ps after repair (flow's estimate) | top F2g |
-| hold at SS, TT, FF, both modes | met | lane met (sign-off, +6.6 ps); top met after repair (least +11.6 ps at FF, flow's estimate); flat timing not run on F2 | lane R6, top F2g |
-| hold buffers | < 8% lane, < 10% top | lane 8.71% (missed); top 4.25% after repair, not final | lane R6, top F2g |
-| SLVT share | <= 25% | lane 7.6% | lane R6 |
-| static IR drop | 0.6% lane, 2.4% top | lane 0.36% (sign-off); top not run | lane R6 |
-| power at TT, sustained workload | (reported) | lane 4.02 mW (clock 1.30 mW, leakage 0.04 mW, sign-off's power check on test=workload); top not run | lane R6 |
+| lane sign-off, both modes | SIGNOFF PASS | **SIGNOFF PASS** (27 checks passed), recorded in `runs/signoff.csv` | lane R7, commit 3e8daf3, `runs/route_lane_outline.rst` |
+| top sign-off, both modes | SIGNOFF PASS | not signed off: routing, DRC and LVS open; parasitics and electrical as `tool:` rows (see below) | top R11, commit 3e8daf3, `runs/route_top_outline.rst` |
+| die area | at most 7,000 um2 a lane, 77,000 um2 the die | lane 6,985.8 um2; die 76,986 um2 (454.032 x 169.56 um), both from sign-off's placement check | lane R7, top R11 |
+| swp_clk 850 MHz, setup at SS | slack >= 0 | lane +5.5 ps, top +23.9 ps (sign-off, worst of every clock and mode) | lane R7, top R11 |
+| lane_clk 800 MHz, setup at SS | slack >= 0 | met in the lane's sign-off; lane_clk mean arrival 271.3 ps | lane R7 |
+| xbar_clk 1 GHz, setup at SS | slack >= 0 | met in the top's sign-off (flow's extraction: +5.5 ps) | top R11 |
+| hold at SS, TT, FF, both modes | met | lane +7.6 ps, top +7.6 ps (sign-off) | lane R7, top R11 |
+| hold buffers | < 8% lane, < 10% top | lane 2.28% (1,371); top 4.75% (2,347), target scripts on the final databases | lane R7, top R11 |
+| SLVT share | <= 25% | lane 0.82%, top 12.22% | lane R7, top R11 |
+| static IR drop | 0.6% lane, 2.4% top | lane 0.22%; top 1.78% on VDD, 1.89% on VSS (sign-off, at the workload's power at TT) | lane R7, top R11 |
+| power at TT, sustained workload | (reported) | lane 3.93 mW (clock 1.27 mW, leakage 0.01 mW); top 68.9 mW, of which the SRAM figures (1.5 mW a register file, 3 mW a capture buffer, and their Liberty energy) are estimates, and each lane counts with its own run | lane R7, top R11 |
 | cells | about 22,000 a lane, 15,000 top | 18,468 a lane at W = 6 (the nearest accepted W); 13,750 top plus 22 SRAMs | synthesis, commit 9ea163b |
 | drain of a 12,288-bit snapshot | <= 208 cycles | 206 | bench workload |
-| utilization | 54% lane, 52% top | lane 53.7%, top 51.9%, both at the scan swap | lane R6, top F2 |
-| clock trees at SS | swp_clk 595 ps, 100 ps skew over both levels; lane_clk about 250 ps; xbar_clk 350 ps, 80 ps | swp_clk 526.2 ps mean, 14.6 ps skew over both levels; lane_clk 256.6 ps mean (sign-off); xbar_clk 348.8 ps, 17.7 ps (after the tree, flow's estimate) | lane R6, top F2g |
+| utilization | 54% lane, 52% top | lane 53.7%, top 51.9%, both at the scan swap | lane R7, top R11 |
+| clock trees at SS | swp_clk 595 ps, 100 ps skew over both levels; lane_clk about 250 ps; xbar_clk 350 ps, 80 ps | swp_clk 561.8 ps mean, 38.9 ps skew over both levels; lane_clk 272.6 ps mean, 16.7 ps skew; **xbar_clk 409.4 ps (missed)**, 2.9 ps skew (target scripts on the final databases, wires estimated from placement, no derates) | lane R7, top R11 |
 | outline | about 3:1 | 454.0 x 169.6 um (2.68:1) | top F2 |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | top 99.8% / 98.6%, 29 of 30, 20 of 20; lane 99.0% / 96.9%, 29 of 30, 18 of 20 | bench with 12 runs |
 
@@ -53,8 +60,8 @@ column says otherwise.
 |---|---|
 | `make ci` | the test command: testbench with mutants at both levels, the lane through global placement with its checks, equivalence of that netlist with the RTL, the floorplan check and its bad case, and the early sign-off check of both levels |
 | `make` | synthesis, floorplan, scan, placement and reports of both levels from the committed files |
-| `make own-checks`, `make test-own-checks` | the scan shift simulation and the four-state reset check, and their refusal of bad inputs |
-| `make signoff` | every level from the committed files to GDS, the sign-off run of the lane and then of the top, the target scripts (`make targets`: utilization, hold-buffer and SLVT shares, cells, clock figures, flat timing at SS, TT and FF) and the views. The top stops at global route while it is over capacity |
+| `make own-checks`, `make test-own-checks` | the scan shift simulation, the four-state reset check and the lane pins' buffers, and their refusal of bad inputs |
+| `make signoff` | every level from the committed files to GDS, the sign-off run of the lane and then of the top, the target scripts (`make targets`: utilization, hold-buffer and SLVT shares, cells, clock figures, flat timing at SS, TT and FF), the project's own checks and the views |
 | `make views` | the hand-off views of both levels into `build/views` (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, pin orders, scan chain tables); see `doc/integration.rst` |
 | `make check-constraints`, `make test-check-constraints` | each level's constraints in both modes: no unconstrained endpoint and no object list that matches nothing, and the refusal of a bad case |
 | `signoff run signoff/sce_lane.toml`, `signoff/sce_top.toml` | the sign-off of each level |
@@ -62,9 +69,15 @@ column says otherwise.
 The sign-off command `signoff` (1.6d) is a tool that the project needs; only
 its SIGNOFF PASS counts as signed off. Where it can't serve the design, the
 row in `signoff/pending` starts with `tool:` and names the project's check
-that stands in; there is no such row now. At the top, `wp_hit` is bounded
-by path delays from its clock pin, with the lane's mean arrival given per
-corner in the constraints, since the limits give those ports no budget. The synthesis, place-and-route,
+that stands in. There are two such rows, both at the top's cluster ports,
+which lie on their lane pins by abutment: `parasitics` wants parasitics on
+every net, and these 12,352 nets have no wire (`make check-floorplan` holds
+each port on its lane pin), and `electrical` wants a buffer at each port,
+which the lane places on its own side of each pin (`make check-pin-buffers`).
+At the top, `wp_hit` is bounded by path delays from its clock pin, with the
+lane's mean arrival given per corner in the constraints, since the limits
+give those ports no budget; those numbers are still lane R6's (256.6, 183.9
+and 144.0 ps), 14.7 ps below lane R7's at SS, which tightens that bound. The synthesis, place-and-route,
 simulation and equivalence tools, their versions and the step each runs are
 listed in `tools/README.rst`. The flow also uses OpenROAD, OpenSTA, Yosys,
 Verilator and KLayout as installed, and the ASAP7 platform in `$FLOW_HOME`.
