@@ -52,3 +52,9 @@ early check ended last, its shift-mode sdc items at 1,750 s:
    PASS  sdc          31 of 31 items passed, 1750 s
    SIGNOFF PARTIAL sce_top (not signed off): 3 passed; not applicable: lock, placement; ...
    EXIT 0
+
+A CI run in a clean clone of commit 3e8daf3 with an empty HOME passed in 31
+minutes (06:44 to 07:15 UTC), beside a whole sign-off run of the top, a
+partial one and the target scripts, which kept all 15 cores busy. The top's
+early check again ended last. The top's constraints still give the 12,296
+tap and strobe ports their shift-mode budgets on ``scan_clk``.
