@@ -129,6 +129,14 @@ to be removed, since nothing fails under them any more.
                       8 M4.S.2, 5 V4.S.1-2-3, 4 M6.S.1, 3 M6.AUX.3, 2 M7.S.2
    drop: VDD 1.78%, VSS 1.89% (12.4 and 13.2 mV at 0.7 V)
 
+The timing audits behind ``clocks``, ``sdc``, ``constrained`` and
+``exceptions`` had not ended after sign-off's 60-minute time-out (4,364 s
+into the second run), so those four checks are not judged on R11; the
+shift mode's 12,296 port budgets on ``scan_clk`` make the timer's work grow
+with their square (:doc:`ci_time`). The top's configuration now sets
+``patience = 3``. ``levels``, ``goals`` and ``record`` want a single whole
+run and are not judged either.
+
 The 12,352 nets without parasitics are the cluster nets, whose ports lie on
 their lane pins with no wire between. The ports that the electrical check
 lists are the same cluster ports, which the lane buffers on its side of each

@@ -1,5 +1,10 @@
 include = "signoff/sce_top.limits.toml"
 design = "design.json"
+# The timing audits of the routed top (sdc, exceptions, clocks, constrained)
+# had not ended after the 60-minute time-out on top R11: the shift mode puts
+# 12,296 port budgets on scan_clk, and the timer's work grows with the square
+# of such ports (run record ci_time). Every time-out is tripled.
+patience = 3
 
 [files]
 synth = "build/syn/sce_top/synth.v"

@@ -19,9 +19,11 @@ The lane gives SIGNOFF PASS in both modes (lane R7, recorded in
 `runs/signoff.csv`). The top is routed to GDS on the die-area outline and its
 whole sign-off runs, with extraction, for the first time: slack, power,
 drop, corners and the function checks pass, and routing, DRC and LVS stay
-open at the register files' pin edges, where the
-kit's register-file abstract puts half of its signal pins beside its own M4
-supply stripes. Two checks cannot serve the top's abutted cluster ports and
+open at the register files' pin edges, where the kit's register-file
+abstract puts half of its signal pins beside its own M4 supply stripes. The
+top's timing audits (clocks, sdc, constrained and exceptions) did not end
+within sign-off's 60-minute time-out, so they have not been judged on R11;
+the configuration now triples that time-out. Two checks cannot serve the top's abutted cluster ports and
 stand as `tool:` rows with the project's own checks in their place. Every
 open item stands in `signoff/pending` with its figure and cause. The RTL is
 frozen at commit b28cbda (`runs/rtl_freeze.rst`). The bench's run
@@ -37,7 +39,7 @@ release has been cut.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | lane sign-off, both modes | SIGNOFF PASS | **SIGNOFF PASS** (27 checks passed), recorded in `runs/signoff.csv` | lane R7, commit 3e8daf3, `runs/route_lane_outline.rst` |
-| top sign-off, both modes | SIGNOFF PASS | not signed off: routing, DRC and LVS open; parasitics and electrical as `tool:` rows (see below) | top R11, commit 3e8daf3, `runs/route_top_outline.rst` |
+| top sign-off, both modes | SIGNOFF PASS | not signed off: routing, DRC and LVS open; parasitics and electrical as `tool:` rows (see below); clocks, sdc, constrained and exceptions not judged (time-out) | top R11, commit 3e8daf3, `runs/route_top_outline.rst` |
 | die area | at most 7,000 um2 a lane, 77,000 um2 the die | lane 6,985.8 um2; die 76,986 um2 (454.032 x 169.56 um), both from sign-off's placement check | lane R7, top R11 |
 | swp_clk 850 MHz, setup at SS | slack >= 0 | lane +5.5 ps, top +23.9 ps (sign-off, worst of every clock and mode) | lane R7, top R11 |
 | lane_clk 800 MHz, setup at SS | slack >= 0 | met in the lane's sign-off; lane_clk mean arrival 271.3 ps | lane R7 |
