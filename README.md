@@ -44,11 +44,11 @@ release has been cut.
 | swp_clk 850 MHz, setup at SS | slack >= 0 | lane +5.5 ps, top +23.9 ps (sign-off, worst of every clock and mode) | lane R7, top R11 |
 | lane_clk 800 MHz, setup at SS | slack >= 0 | met in the lane's sign-off; lane_clk mean arrival 271.3 ps | lane R7 |
 | xbar_clk 1 GHz, setup at SS | slack >= 0 | met in the top's sign-off (flow's extraction: +5.5 ps) | top R11 |
-| hold at SS, TT, FF, both modes | met | lane +7.6 ps, top +7.6 ps (sign-off) | lane R7, top R11 |
+| hold at SS, TT, FF, both modes | met | lane +7.6 ps, top +7.6 ps (sign-off, SS and FF); flat timing of both levels meets func mode at all three corners and shift mode at SS, and **misses shift-mode hold at TT** (4 ends, -1.5 ps) **and FF** (58 ends, -12.9 ps) | lane R7, top R11, `runs/route_top_outline.rst` |
 | hold buffers | < 8% lane, < 10% top | lane 2.28% (1,371); top 4.75% (2,347), target scripts on the final databases | lane R7, top R11 |
 | SLVT share | <= 25% | lane 0.82%, top 12.22% | lane R7, top R11 |
 | static IR drop | 0.6% lane, 2.4% top | lane 0.22%; top 1.78% on VDD, 1.89% on VSS (sign-off, at the workload's power at TT) | lane R7, top R11 |
-| power at TT, sustained workload | (reported) | lane 3.93 mW (clock 1.27 mW, leakage 0.01 mW); top 68.9 mW, of which the SRAM figures (1.5 mW a register file, 3 mW a capture buffer, and their Liberty energy) are estimates, and each lane counts with its own run | lane R7, top R11 |
+| power at TT, sustained workload | (reported) | lane 3.93 mW (clock 1.27 mW, leakage 0.01 mW); top 68.9 mW (sign-off's power check), in which the SRAM figures (1.5 mW a register file, 3 mW a capture buffer, and their Liberty energy) are estimates | lane R7, top R11 |
 | cells | about 22,000 a lane, 15,000 top | 18,468 a lane at W = 6 (the nearest accepted W); 13,750 top plus 22 SRAMs | synthesis, commit 9ea163b |
 | drain of a 12,288-bit snapshot | <= 208 cycles | 206 | bench workload |
 | utilization | 54% lane, 52% top | lane 53.7%, top 51.9%, both at the scan swap | lane R7, top R11 |
