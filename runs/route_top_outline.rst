@@ -155,12 +155,19 @@ hold on every D pin that a tap or strobe reaches (9,706 ends at SS, worst
 constraints take ``tap`` and ``strobe`` as asynchronous, since ``scan_en``
 deselects those D pins (design review R30), but the flat script drops the
 lane's port exceptions. It now gives that hold exception end to end in shift
-mode, and shift mode then meets hold at SS (+26.1 ps) and FF, and misses it
-at TT on four ``xbar_out`` ports by up to 1.5 ps, a check that the sign-off
-run, which times SS and FF, does not make:
+mode. Shift mode then meets hold at SS (+26.1 ps) and misses it at TT on
+four ``xbar_out`` ports by up to 1.5 ps and at FF on 58 ends by up to 12.9
+ps: ``apb_prdata`` (32), ``xbar_out`` (21), ``scan_out``, ``apb_pslverr``,
+``apb_pready`` and two scan inputs into lanes 0 and 4. The top's own
+sign-off meets hold at SS and FF in shift mode (+7.6 ps); flat timing counts
+the port budgets from the mean ``scan_clk`` arrival over both levels'
+registers, the top's sign-off over the top's own. These misses are not
+traced further.
 
 .. code-block:: text
 
    flat timing, shift mode, typical corner, propagated clocks
    scan_clk         5544.6        0.0      0       -1.5       -3.3      4
-   scan_clk  min  -1.5  xbar_out[220]   (and xbar_out[225], [134], [146])
+   flat timing, shift mode, fast corner, propagated clocks
+   scan_clk         5833.1        0.0      0      -12.9     -346.9     58
+   scan_clk  min  -12.9  apb_pslverr
