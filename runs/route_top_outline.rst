@@ -144,8 +144,12 @@ pin, and ``lane_rst_n_3`` and ``lane_rst_n_7``, whose branch to the APB
 block's reset observer has no buffer. The DRC and LVS faults lie in the pin
 channels of the register files (x = 395 to 425 um), at the west and east
 edges where M6 ports meet the core M6 stripes (M6.S.1, M6.AUX.3), and at the
-``lane_rst_n`` pins; their causes at the pins other than the register
-files' have not been traced yet.
+``lane_rst_n`` pins. At lane 3 the merged GDS shows the cause of
+``lane_clk_3 to lane_rst_n_3``: the router reaches the 48 nm port from below,
+with two V4 vias and an M4 wire at y = 169.488 to 169.512 um inside the
+lane's M4 cover, and that M4 overlaps the M4 pad of the lane's own V3 via on
+``lane_clk`` at x = 327.841 to 327.881 um. The other ``lane_rst_n`` shorts
+have not been traced one by one.
 
 Flat timing of both netlists with sign-off's parasitics (``make
 targets-flat``) meets setup and hold in func mode at SS, TT and FF (hold
