@@ -92,9 +92,14 @@ is ``sce_lane`` or ``sce_top``.
      - ``views-lane``
      - ``pins/cluster_order.tcl`` and the lane's ``6_final.odb``
 
-The lane's views were last made from its final database of lane R7 (93.744
-x 74.52 um, flow at commit 3e8daf3). The top's views have not yet been made
-from its final database of top R11.
+The views were last made by ``make views`` at commit fb010db from the final
+databases of lane R7 and top R11 (flow at commit 3e8daf3). Each resolved SDC
+gave the same worst slack in a plain timer as in the session that wrote it,
+at SS: lane func setup 3.022 ps and hold 26.756 ps, lane shift 94.661 and
+35.063 ps, top func 23.288 and 26.748 ps, top shift 599.552 and 26.748 ps.
+These are the flow's timer's figures at SS alone; the sign-off figures are in
+the run records. The top's GDS leaves the SRAM macros empty, since the kit
+has no layout for them.
 
 The project's constraints take their reference pins and the hold budget of
 ``wp_hit`` from the mean clock arrival, which the sign-off helper measures at
