@@ -1,10 +1,12 @@
 include = "signoff/sce_top.limits.toml"
 design = "design.json"
 # The timing audits of the routed top (sdc, exceptions, clocks, constrained)
-# had not ended after the 60-minute time-out on top R11: the shift mode puts
-# 12,296 port budgets on scan_clk, and the timer's work grows with the square
-# of such ports (run record ci_time). Every time-out is tripled.
-patience = 3
+# search from each of the top's 13,000 ports on its own, before and after the
+# path exceptions. On top R11 one such search takes 0.39 to 0.46 s in func mode
+# and 0.53 to 0.56 s in shift mode at SS, so the func audit took 139 minutes and
+# the shift audit had not ended at 180 (run record ci_time). Every time-out is
+# multiplied by five.
+patience = 5
 
 [files]
 synth = "build/syn/sce_top/synth.v"
