@@ -10,7 +10,7 @@ CHECKS := $(BUILD)/checks
 CASES := tests/cases
 
 .PHONY: scan-shift scan-shift-lane scan-shift-top test-scan-shift four-state test-four-state own-checks test-own-checks \
-	check-pin-buffers test-check-pin-buffers
+	check-pin-buffers test-check-pin-buffers check-cluster-nets test-check-cluster-nets
 
 scan-shift-lane: $(LANE)/$(SCAN_STAGE).v $(LANE)/scan_chains.txt
 	$(SCAN_SHIFT) --level lane --netlist $(LANE)/$(SCAN_STAGE).v --chains $(LANE)/scan_chains.txt \
@@ -55,9 +55,21 @@ test-check-pin-buffers: scripts/check_pin_buffers.py
 		echo "check_pin_buffers passed a port without its buffer"; exit 1; fi
 	@echo "check_pin_buffers: bad case refused as expected"
 
-own-checks: scan-shift four-state check-pin-buffers
+# Each cluster port of the top lies on its lane pin, so the port's net must
+# be the pin's net, with at most the reset observer's buffer beside it.
+check-cluster-nets: $(TOP)/6_final.v scripts/check_cluster_nets.py
+	python3 scripts/check_cluster_nets.py --netlist $< --module sce_top
 
-test-own-checks: test-scan-shift test-four-state test-targets test-check-pin-buffers
+# a top with a buffer between a tap port and its lane pin must be refused
+test-check-cluster-nets: scripts/check_cluster_nets.py
+	python3 scripts/check_cluster_nets.py --netlist tests/cases/cluster_nets/good.v --module sce_top
+	@if python3 scripts/check_cluster_nets.py --netlist tests/cases/cluster_nets/bad.v --module sce_top; then \
+		echo "check_cluster_nets passed a buffer between a port and its lane pin"; exit 1; fi
+	@echo "check_cluster_nets: bad case refused as expected"
+
+own-checks: scan-shift four-state check-pin-buffers check-cluster-nets
+
+test-own-checks: test-scan-shift test-four-state test-targets test-check-pin-buffers test-check-cluster-nets
 
 # targets that the sign-off command does not measure
 TARGETS := python3 scripts/targets.py
