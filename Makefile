@@ -236,15 +236,19 @@ ci-function-top:
 ci-equivalence: ci-lane
 	$(MAKE) equivalence-lane EQ_LANE_NETLIST=$(LANE)/$(LANE_PLACED).v
 
-ci: ci-function-lane ci-function-top ci-lane ci-equivalence test-check-floorplan test-layout-hooks ci-early
+ci: ci-function-lane ci-function-top ci-lane ci-equivalence test-check-floorplan test-layout-hooks \
+	test-check-pin-buffers test-check-cluster-nets ci-early
 
-# Every level from committed files to GDS and sign-off, one sign-off run at a
-# time, then the target scripts on the final databases. Each level is made in
-# a make call of its own, so that the top's GDS merge finds the lane's GDS.
-# The hand-off views come last, from the same final databases.
+# Every level from committed files to GDS and sign-off, then the target
+# scripts on the final databases. The lane is made first, in a make call of
+# its own, so that the top's GDS merge finds the lane's GDS. The lane's
+# sign-off then runs beside the top's layout, which needs only the lane's
+# views, and the top's sign-off runs alone. The hand-off views come last,
+# from the same final databases.
 signoff:
 	status=0; \
-	$(MAKE) lane-signoff || status=1; \
+	$(MAKE) lane || status=1; \
+	$(MAKE) -k -j2 lane-signoff top-route || status=1; \
 	$(MAKE) top-signoff || status=1; \
 	$(MAKE) -k targets || status=1; \
 	$(MAKE) -k own-checks || status=1; \
