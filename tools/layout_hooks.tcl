@@ -5,10 +5,12 @@
 # overflow against the layer adjustments as "GRT-9038 Overflow: T tracks on
 # E gcell edges, S edges short of tracks", and, where every such edge still
 # has free tracks, "GRT-9010 E gcell edges exceed the adjusted capacity by T
-# tracks; all have free tracks". The proc returns the number of edges short
-# of tracks: 0 only where both lines are read, agree on the count and match
-# OVER_RESERVE, the count of the congestion report. It fails on a route
-# whose summary it can't read.
+# tracks; all have free tracks". OVER_RESERVE is the sum of the tracks over
+# the reserve in the congestion report, which has one entry for each gcell
+# and direction with the tracks of all its layers added up, so one entry can
+# stand for several edges. The proc returns the number of edges short of
+# tracks: 0 only where both lines are read, agree on the edge count and give
+# OVER_RESERVE tracks. It fails on a route whose summary it can't read.
 proc route_capacity_verdict {messages over_reserve} {
   set summaries [regexp -all -inline {GRT-9038\] Overflow: (\d+) tracks on (\d+) gcell edges, (\d+) edges short of tracks} $messages]
   if {![llength $summaries]} {
@@ -21,8 +23,8 @@ proc route_capacity_verdict {messages over_reserve} {
   if {$short > 0} {
     return $short
   }
-  if {$edges != $over_reserve} {
-    error "route capacity: the report lists $over_reserve edges, the summary $edges"
+  if {$tracks != $over_reserve} {
+    error "route capacity: the report gives $over_reserve tracks over the reserve, the summary $tracks"
   }
   if {$edges == 0} {
     return 0

@@ -18,7 +18,9 @@ proc expect {name script want} {
     puts "ok   $name: $got"
   }
 }
+set merged "\[INFO GRT-9038\] Overflow: 80 tracks on 80 gcell edges, 0 edges short of tracks.\n\[INFO GRT-9010\] 80 gcell edges exceed the adjusted capacity by 80 tracks; all have free tracks."
 expect "over the reserve, free tracks" {route_capacity_verdict $good 3} 0
+expect "report entries that hold several edges" {route_capacity_verdict $merged 80} 0
 expect "edges short of tracks" {route_capacity_verdict $short 5} 2
 expect "no free-track line" {route_capacity_verdict $no_free 3} error
 expect "report and summary disagree" {route_capacity_verdict $good 4} error
