@@ -293,6 +293,9 @@ def check_top(check, design, lef):
                 continue
             layer, rx0, _, rx1, _ = rects[0]
             x = boxes[lane["name"]][0] + (rx0 + rx1) / 2
+            # lane_rst_n's port is an M6 wire over its M5 pin, in the lane's M6 window
+            if cluster.group(1) == "lane_rst_n":
+                layer = "M6"
             check.expect(edge == ("north" if n < 4 else "south"), f"pins: {name} is on the {edge} edge")
             check.expect(abs(pin["x"] - x) < 0.001 and pin["layer"] == layer,
                          f"pins: {name} at x {pin['x']:.3f} on {pin['layer']}, its lane pin at {x:.3f} on {layer}")

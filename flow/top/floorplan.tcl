@@ -140,32 +140,48 @@ foreach name $capture_buffers slot {0 1} {
 # the same layer and with the shape of the lane's pin in the lane's layout,
 # which the abstract gives one database unit short of the edge (see the
 # lane's views), so that the port does not lie wholly inside the lane's pin:
-# the sign-off's extraction refuses that (ODB-0420). lane_rst_n also has a
-# wire to the APB block's reset observer, which lands on the lane's pin, and
-# a wire inside both the port and the pin is a short between two terminals
-# for the extraction (ODB-0390). Its port therefore covers only the pin's
-# last 48 nm at the edge.
+# the sign-off's extraction refuses that (ODB-0420).
+# lane_rst_n also has a wire to the APB block's reset observer, which comes
+# over the lane on M7 and down through the lane's M6 window onto the M5 pin.
+# With the port on M5 over the pin's end (top R11 to R13), the router could
+# land no via on it: at the north edge it jogged on M4 inside the lane's
+# cover, a short with the lane, and at the south edge its via pads stood
+# outside the die. Its port is therefore a plain M6 wire in the window,
+# over the pin, on the M6 track nearest the edge whose via pads stay 48 nm
+# inside the die, and the router drops one via from it onto the pin.
 # The placer of single pins refuses a shape over a lane that is not wholly
 # its pin, so the ports are made in the database.
 set watchpoints [llength [get_ports -quiet wp_hit_0*]]
 set edge [[$block getDieArea] yMax]
+set m6 [[ord::get_db_tech] findLayer M6]
+set m6_tracks [[$block findTrackGrid $m6] getGridY]
+set m6_half_width [expr {[$m6 getWidth] / 2}]
+set via_room [um 0.048]
+set reset_track [dict create \
+  north [tcl::mathfunc::max {*}[lmap y $m6_tracks {expr {$y + $via_room <= $edge ? $y : 0}}]] \
+  south [tcl::mathfunc::min {*}[lmap y $m6_tracks {expr {$y - $via_room >= 0 ? $y : $edge}}]]]
+puts "cluster ports: lane_rst_n on M6 at y = [expr {[dict get $reset_track north] / double($dbu)}] um (north) and [expr {[dict get $reset_track south] / double($dbu)}] um (south)"
 foreach {n inst} $lanes {
   foreach pin [cluster_pin_names $watchpoints] {
     set iterm [$inst findITerm $pin]
     set box [$iterm getBBox]
     set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
-    set depth [expr {$pin eq "lane_rst_n" ? round(0.048 * $dbu) : [$box dy] + 1}]
-    if {$n < 4} {
-      lassign [list [expr {$edge - $depth}] $edge] y1 y2
+    if {$pin eq "lane_rst_n"} {
+      set layer $m6
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [dict get $reset_track [expr {$n < 4 ? "north" : "south"}]]
+      set rect [list [expr {$x - [um 0.036]}] [expr {$y - $m6_half_width}] [expr {$x + [um 0.036]}] [expr {$y + $m6_half_width}]]
+    } elseif {$n < 4} {
+      set rect [list [$box xMin] [expr {$edge - [$box dy] - 1}] [$box xMax] $edge]
     } else {
-      lassign [list 0 $depth] y1 y2
+      set rect [list [$box xMin] 0 [$box xMax] [expr {[$box dy] + 1}]]
     }
     set bterm [$block findBTerm [cluster_port_name $pin $n]]
     if {[llength [$bterm getBPins]]} {
       error "cluster ports: [$bterm getName] is placed already"
     }
     set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $layer [$box xMin] $y1 [$box xMax] $y2
+    odb::dbBox_create $bpin $layer {*}$rect
     $bpin setPlacementStatus FIRM
   }
 }
@@ -185,8 +201,26 @@ foreach port [get_ports *] {
 }
 set_io_pin_constraint -pin_names $west_ports -region left:[expr {$spine_bottom + 0.3}]-[expr {$spine_top - 0.3}]
 set_io_pin_constraint -pin_names $east_ports -region right:*
+# The core grid's M6 stripe pairs run out to the west and east edges, and on
+# top R11 the placer, which runs before the grid is built, put 14 ports on
+# M6 tracks under them, shorted to the supply. The ports keep 0.1 um clear of
+# each pair's place, and once the grid is built no port on M6 may touch one.
+# The placer's slots are the pins' centres, so the bands it leaves out are
+# wider than the clearance by half a pin.
+set stripe_clearance 0.1
+set slot_margin [expr {$stripe_clearance + 0.05}]
+set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
+set excluded {}
+for {set y [expr {$core_m6_offset - $core_m6_width / 2}]} {$y < $die_height} {set y [expr {$y + $core_m6_pitch}]} {
+  set low [expr {max(0.0, $y - $slot_margin)}]
+  set high [expr {min($die_height, $y + 2 * $core_m6_width + $core_m6_spacing + $slot_margin)}]
+  foreach edge {left right} {
+    lappend excluded -exclude [format "%s:%.3f-%.3f" $edge $low $high]
+  }
+}
+puts "ports: [expr {[llength $excluded] / 4}] M6 stripe pairs kept free at the west and east edges"
 # The 386 west ports get 19.9 um of edge, so they may take every track.
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks {*}$excluded
 
 # xbar pipeline
 # The first register stands about 110 um from the west edge and the second
@@ -221,6 +255,44 @@ tapcell -distance 25 \
 # power grid
 source [file dirname [info script]]/pdn.tcl
 pdngen
+
+# no edge port on M6 touches an M6 stripe of the grid
+set die [$block getDieArea]
+set stripes {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
+        lappend stripes $box
+      }
+    }
+  }
+}
+set touching {}
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$port getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "M6" || ([$box xMin] > [$die xMin] && [$box xMax] < [$die xMax])} {
+        continue
+      }
+      foreach stripe $stripes {
+        if {[$box xMin] <= [$stripe xMax] && [$stripe xMin] <= [$box xMax]
+            && [$box yMin] < [$stripe yMax] + [um $stripe_clearance] && [$stripe yMin] - [um $stripe_clearance] < [$box yMax]} {
+          lappend touching [$port getName]
+        }
+      }
+    }
+  }
+}
+if {[llength $touching]} {
+  error "ports: [llength $touching] edge ports on M6 within $stripe_clearance um of a stripe: [lrange $touching 0 4]"
+}
 
 write_db $::env(RESULTS_DIR)/1_floorplan.odb
 write_def $::env(RESULTS_DIR)/1_floorplan.def

@@ -20,6 +20,13 @@ set place_density 0.55
 set pair_channel_width 5.016
 set east_channel_width 5.016
 
+# The core grid's M6 stripe pairs (um), which the port placement keeps
+# clear of at the west and east edges.
+set core_m6_width 0.288
+set core_m6_spacing 0.096
+set core_m6_pitch 10.8
+set core_m6_offset 0.513
+
 # resizing
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 set port_buffer BUFx2_ASAP7_75t_R
