@@ -40,12 +40,12 @@ foreach lane {0 1 2 3 4 5 6 7} {
 }
 
 # watchpoint hits
-# The budget counts from the lane's mean lane_clk arrival, which lies inside the lane's model and which the mean arrival at this level does not see, and the limits give these ports no budget of their own. The ports are therefore bounded by path delays from the lane_clk_N edge at the pin: the hit must arrive within the period less the setup uncertainty and the 665 ps output delay, counted from the lane's mean arrival, given per corner from the lane's sign-off (lane R6: SS, TT and FF, in ps). It must also arrive no earlier than the cluster's capture, on flops clocked up to 430 ps after lane_clk at the pin (350 ps of insertion and 80 ps of skew at the slow corner), scaled by the kit's buffer delay ratio to the slow corner (0.72 typical, 0.55 fast), plus the hold uncertainty. A session that names no corner takes the fast figures, where hold binds.
+# The budget counts from the lane's mean lane_clk arrival, which lies inside the lane's model and which the mean arrival at this level does not see, and the limits give these ports no budget of their own. The ports are therefore bounded by path delays from the lane_clk_N edge at the pin: the hit must arrive within the period less the setup uncertainty and the 665 ps output delay, counted from the lane's mean arrival, given per corner from the lane's sign-off (lane R7: SS, TT and FF, in ps). It must also arrive no earlier than the cluster's capture, on flops clocked up to 430 ps after lane_clk at the pin (350 ps of insertion and 80 ps of skew at the slow corner), scaled by the kit's buffer delay ratio to the slow corner (0.72 typical, 0.55 fast), plus the hold uncertainty. A session that names no corner takes the fast figures, where hold binds.
 set corner_role fast
 if {[info exists ::env(SIGNOFF_ROLE)]} {
     set corner_role $::env(SIGNOFF_ROLE)
 }
-set lane_mean [dict get {slow 256.6 typical 183.9 fast 144.0} $corner_role]
+set lane_mean [dict get {slow 271.3 typical 194.3 fast 151.4} $corner_role]
 set cluster_capture [expr {430 * [dict get {slow 1.0 typical 0.72 fast 0.55} $corner_role]}]
 foreach lane {0 1 2 3 4 5 6 7} {
     set_max_delay [expr {1250 - 37.5 - 665 + $lane_mean}] -to [get_ports "wp_hit_$lane\[*\]"]

@@ -19,7 +19,23 @@ source /opt/signoff/sdc.tcl
 set scan_mean [at_mean_arrival scan_clk]
 set shift_inputs [get_ports {tap_* strobe_* axis_tready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] xbar_in[*] scan_in[*]}]
 set shift_outputs [get_ports {wp_hit_* axis_tdata[*] axis_tvalid axis_tlast apb_prdata[*] apb_pready apb_pslverr xbar_out[*] scan_out[*]}]
-set_input_delay {*}$scan_mean -max 3000 $shift_inputs
+# The budgets count from the block's mean scan_clk arrival. At this level the
+# lanes are models, and the mean arrival sees only the top's 4,014 scan_clk
+# registers; the lanes' 44,336 registers, which clock later, make the block's
+# mean later by the figures below (ps per corner, flat timing of lane R7 and
+# top R11). Where the lanes' cells are not seen, the output hold budget and
+# the input setup budget are therefore made that much harder. The other two
+# budgets stay on the top's own mean, which is the harder count for them.
+# With the lanes seen, as in flat timing, the mean arrival is the block's.
+set corner_role fast
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+    set corner_role $::env(SIGNOFF_ROLE)
+}
+set lane_lag 0.0
+if {![llength [get_cells -quiet u_lane_0/*]]} {
+    set lane_lag [dict get {slow 18.5 typical 19.5 fast 19.8} $corner_role]
+}
+set_input_delay {*}$scan_mean -max [expr {3000 + $lane_lag}] $shift_inputs
 set_input_delay {*}$scan_mean -min 0 $shift_inputs
 set_output_delay {*}$scan_mean -max 3000 $shift_outputs
-set_output_delay {*}$scan_mean -min 0 $shift_outputs
+set_output_delay {*}$scan_mean -min [expr {-$lane_lag}] $shift_outputs
