@@ -29,7 +29,7 @@ set sources {}
 foreach line [split [read $channel] \n] {
   regexp {^\s*srcs:(.*)$} $line -> sources
   if {[regexp {congestion:(\d+)} $line -> excess]} {
-    incr over_reserve
+    incr over_reserve $excess
     puts "global route: $excess tracks over the reserve on {$sources}"
   }
 }
@@ -39,7 +39,7 @@ if {$short > 0} {
   write_db $::env(RESULTS_DIR)/6_1_global_route_overflow.odb
   error "global route: $short gcell edges short of tracks"
 }
-puts "global route: $over_reserve gcell edges over the reserve, each with free tracks, and none short of tracks"
+puts "global route: $over_reserve tracks over the reserve, each edge with free tracks, and none short of tracks"
 
 # repair on routed estimates
 estimate_parasitics -global_routing
