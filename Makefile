@@ -192,9 +192,10 @@ pictures: runs/images/sce_lane_placed.png runs/images/sce_lane_routed.png runs/i
 # floorplan and scan targets
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py
 
-check-floorplan: $(LANE)/4_detail_place.def $(TOP)/4_detail_place.def scripts/check_floorplan.py
-	$(CHECK_FLOORPLAN) --level lane $(LANE)/4_detail_place.def
-	$(CHECK_FLOORPLAN) --level top --lane-lef $(LANE)/sce_lane.lef $(TOP)/4_detail_place.def
+# on the placed stages that the back end builds on, before repair adds cells
+check-floorplan: $(LANE)/$(LANE_PLACED).def $(TOP)/3_scan_stitch.def scripts/check_floorplan.py
+	$(CHECK_FLOORPLAN) --level lane $(LANE)/$(LANE_PLACED).def
+	$(CHECK_FLOORPLAN) --level top --lane-lef $(LANE)/sce_lane.lef $(TOP)/3_scan_stitch.def
 
 # a lane whose tap[1] was moved to the spine edge must fail
 test-check-floorplan:

@@ -67,7 +67,7 @@ test-check-cluster-nets: scripts/check_cluster_nets.py
 		echo "check_cluster_nets passed a buffer between a port and its lane pin"; exit 1; fi
 	@echo "check_cluster_nets: bad case refused as expected"
 
-own-checks: scan-shift four-state check-pin-buffers check-cluster-nets
+own-checks: scan-shift four-state check-floorplan check-pin-buffers check-cluster-nets
 
 test-own-checks: test-scan-shift test-four-state test-targets test-check-pin-buffers test-check-cluster-nets
 
