@@ -51,12 +51,14 @@ set cts_delay_buffer BUFx4f_ASAP7_75t_R
 # 8,391 cells for 48 ends (16.1% of the cell area, against under 10%), and
 # with 5 and 3 ps still 5,068 (12.0%, top R10), although every end met hold
 # by 9.6 ps on the extracted routes before the last repair. Placement keeps
-# 10 ps for its rough estimates; routing and the extracted routes take a
-# margin just under zero, which mends only ends that miss.
+# 10 ps for its rough estimates; routing takes a margin just under zero,
+# which mends only ends that miss. On the extracted routes sign-off read
+# hold at the SRAM data inputs up to 2.8 ps worse at FF than the flow's own
+# extraction (top R15: three ends missed), so the ECO keeps 5 ps.
 set setup_margin 10
 set hold_margin 10
 set route_hold_margin -0.001
-set eco_hold_margin -0.001
+set eco_hold_margin 5
 # Hold cells on an output port's path go again only while every scene keeps
 # this much.
 set eco_port_hold_margin 3
