@@ -10,6 +10,8 @@ reported. Later changes to the architecture were reviewed on the same
 terms, which gave R15 to R19. R20 to R24 were found by reading the reports
 of the first full pass through layout and sign-off (lane R3, top R5), and
 R25 to R29 by a review of the second top floorplan before it was built.
+R34 to R36 were found by reading the reports of top R11's sign-off and of
+the runs that followed.
 Each fix below is part of the Specification and the Interface, or of the
 constraints and layout scripts where it names them.
 
@@ -354,3 +356,49 @@ constraints and layout scripts where it names them.
      - The regions hold the registers through global placement and are
        released before repair.
      - top global route
+   * - R34
+     - On top R11, six of the eight ``lane_rst_n`` lane pins hung behind a
+       buffer that timing-driven global placement had put on the port's net
+       before the flow kept the cluster nets from repair, while the port
+       still lay on the pin. The layout then joined two nets at each of
+       these pins, and sign-off's LVS reported them as shorts
+       (``lane_rst_n_0`` to ``net12188`` and five more).
+     - high
+     - Every cluster port's net is kept from repair before global
+       placement. ``lane_rst_n``'s branch to the APB block's reset observer
+       gets a buffer of its own there, so the kept net holds only the port,
+       the lane pin and that buffer. ``make check-cluster-nets`` reads the
+       final netlist and fails where a cluster port's net holds anything
+       else; on top R11 it finds the six.
+     - check-cluster-nets on top R12, top sign-off lvs
+   * - R35
+     - The pin placer put the west and east ports before the power grid was
+       built, so it could not see the grid's M6 stripes, which run out to
+       both edges. On top R11, 14 ports on M6 lay over a stripe and shorted
+       to the supply. That gave 46 router markers at the west edge, 9 at the
+       east edge, and sign-off DRC's M6.S.1 and M6.AUX.3 there.
+     - medium
+     - The port placement leaves out a band around each place of the
+       grid's M6 stripe pairs at both edges, from the grid's own figures,
+       and the floorplan stops if any port on M6 comes within 0.1 um of a
+       stripe once the grid is built. Placing the ports after the grid was
+       tried first: the placer then assigned the east ports anew (I/O wire
+       length 55,681 um against 113,529 um), and global route had 154 gcell
+       edges short of tracks at the spine's east end.
+     - top floorplan, routing and drc
+   * - R36
+     - With ``lane_rst_n``'s port on M5 over the last 48 nm of its lane pin,
+       the router could land no via on it. At the north edge the nearest
+       M6 track lies 72 nm in, so the wire came down at the next M5 track
+       and jogged on M4 inside the lane's M4 cover, a short with the lane
+       (``lane_clk_3`` to ``lane_rst_n_3`` in sign-off's LVS on top R11).
+       At the south edge the via stack on the track 16 nm in put its pads
+       outside the die. Top R12 and R13, with a 96 nm port at the north,
+       kept all 20 markers.
+     - high
+     - The port is a 72 nm piece of M6 wire over the pin, inside the lane's
+       M6 window, on the M6 track nearest the edge whose via pads stay
+       48 nm inside the die, and the router drops one via from it onto the
+       pin. A trial on top R13's global route with an M6 port reaching the
+       edge broke M6's width table instead.
+     - top routing and lvs (top R14)

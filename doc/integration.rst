@@ -28,9 +28,16 @@ pin's shape from the lane's layout, and the lane buffers each of these pins
 on its own side (``make check-pin-buffers``). The lane's abstract gives these
 pins, and its M3 and M5 cover, one database unit short of the lane's edge,
 so that no port lies wholly inside a lane pin, which the sign-off's
-extraction refuses. The ``lane_rst_n`` ports cover only the pin's last 48 nm
-at the edge, since the top's wire to the APB block's reset observer lands on
-the same pin (design review R31).
+extraction refuses. The ``lane_rst_n_N`` ports are the exception: each is
+a 72 nm piece of M6 wire over its lane's M5 pin, inside the lane's M6
+window, on the M6 track nearest the edge that leaves room for a via (72 nm
+in at the north edge, 64 nm in at the south edge), since the top's wire to
+the APB block's reset observer comes down through that window and the
+router drops one via from the port onto the pin (design review R36). The
+cluster reaches these ports on M6 through the window. The observer's wire
+leaves the port's net through one buffer at the spine, and every other
+cluster port's net holds only the port and its lane pin (``make
+check-cluster-nets``, design review R34).
 
 Hand-off views
 --------------

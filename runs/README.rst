@@ -404,10 +404,60 @@ global-route trials of :doc:`route_top_channel`.
      - 34,012
      - 4.7%
      - :doc:`route_top_outline`
+   * - top R12
+     - GDS, ECO stage (first try with ports after the grid stopped at global route: 154 edges short)
+     - flow final only
+     -
+     - 2 tracks over the reserve, none short
+     - 5,882 router markers
+     -
+     -
+     -
+     - :doc:`route_top_outline`
+   * - top R13
+     - GDS, ECO stage
+     - flow final only
+     -
+     - 4 tracks over the reserve, none short
+     - 5,978 router markers
+     -
+     -
+     -
+     - :doc:`route_top_outline`
+   * - top R14
+     - GDS, sign-off without the function checks
+     - sign-off -9.8 / -48.8 (xbar_out, func, SS)
+     - sign-off -2.4 (FF)
+     - 80 tracks over the reserve, none short
+     - 4,980 router markers; sign-off lvs 164 shorts, drc 7 rules
+     - 4,258
+     - 35,379
+     - 6.77%
+     - :doc:`route_top_outline`
+   * - top R15
+     - GDS, sign-off without the function checks
+     - sign-off met
+     - sign-off -2.8 (FF, three SRAM inputs)
+     - 1 track over the reserve, none short
+     - 5,874 router markers
+     -
+     - 33,343
+     - 1.77%
+     - :doc:`route_top_outline`
+   * - top R16
+     - GDS, sign-off without the function checks and the timing audits
+     - sign-off +43.0 / 0
+     - sign-off +1.2 (FF)
+     - 1 track over the reserve, none short
+     - 5,834 router markers; sign-off routing 6,072, lvs 222 shorts, drc 7 rules
+     - 4,218
+     - 35,381
+     - 5.57%
+     - :doc:`route_top_outline`
 
-Top R11 is the current top, on floorplan F2g: the outline of the die-area
+Top R16 is the current top, on floorplan F2g: the outline of the die-area
 goal (454.032 x 169.56 um, 76,986 um\ :sup:`2`, 51.9% top utilization).
-Top R5 was the last routed top. Its flat timing reads the flow's own extraction
+Top R5's flat timing reads the flow's own extraction
 of the top, with the shorted wires as they are, and the lane's sign-off
 extraction, so its slack figures are not sign-off figures.
 
