@@ -105,7 +105,9 @@ gave the same worst slack in a plain timer as in the session that wrote it,
 at SS: lane func setup 3.022 ps and hold 26.756 ps, lane shift 94.661 and
 35.063 ps, top func 23.288 and 26.748 ps, top shift 599.552 and 26.748 ps.
 These are the flow's timer's figures at SS alone; the sign-off figures are in
-the run records. The top's GDS leaves the SRAM macros empty, since the kit
+the run records. The top's views have not been made again from top R16,
+whose flow changes the lane_rst_n ports, the top's constraints in shift mode
+and the ECO margin; the figures of R11 in these notes stand until they are. The top's GDS leaves the SRAM macros empty, since the kit
 has no layout for them.
 
 The project's constraints take their reference pins and the hold budget of

@@ -33,7 +33,9 @@ three `apb_clk` cycles returns its later bytes as zero (`tb/README.rst`).
 The figures below come from the layouts of lane R7, built from the flow at
 commit 3e8daf3, and top R16, built from the flow at commit 56dfad5, unless
 the run column says otherwise. `make signoff` has not been run from a clean
-checkout, so no release has been cut.
+checkout, so no release has been cut. The hand-off views and the figures in
+`doc/integration.rst` are still those of top R11; they have not been made
+again from R16.
 
 ## Targets and results
 
