@@ -430,7 +430,11 @@ that it can't read, and on any unconstrained endpoint. An endpoint that only
 inputs without an input delay reach (``cfg_req``, and ``scan_in`` in func
 mode) passes where every path to it falls under a ``set_max_delay``. ``make
 test-check-constraints`` shows it refusing a copy of the lane's constraints
-with one synchronizer pin misspelled.
+with one synchronizer pin misspelled. It passes both modes of the lane and
+func mode of the top, and fails the top's shift mode: the lane's timing
+model is written in func mode and has no arcs on ``scan_clk``, so 12,705
+endpoints at the lane pins and behind them are unconstrained there (top R16;
+listed in the open items).
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
