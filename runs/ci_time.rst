@@ -60,7 +60,7 @@ early check again ended last. The top's constraints still give the 12,296
 tap and strobe ports their shift-mode budgets on ``scan_clk``.
 
 A CI run in a clean clone of commit 2ed4c31 with an empty HOME passed in
-19.9 minutes, with the top's sign-off checks of R16 and flat timing ending
-beside it, and the top's early check again ending last (sdc 31 of 31 at
+19.9 minutes on a lightly loaded machine (a constraint check of the top ran
+beside it for a few minutes), with the top's early check again ending last (sdc 31 of 31 at
 1,179 s). That commit adds the bad cases of the pin-buffer and cluster-net
 checks to CI, which take seconds.
