@@ -129,7 +129,10 @@ netlist, across buffers, inverters and, at the top, through a lane's own
 chain, and it must match the list of the scan stitch flop by flop. The pin
 lists give every signal pin by edge (north, east, south, west), each edge
 read west to east or south to north, with its layer and the centre of its
-shape in um. ``tap_order.txt`` gives each slot of the shared order with the
+shape in um. A shape that lies up to 0.2 um inside an edge counts on that
+edge, and the file names it in a comment line with its distance: at the top,
+each ``lane_rst_n_N`` port lies 0.056 um inside its edge, over its lane pin.
+``tap_order.txt`` gives each slot of the shared order with the
 lane pin, the top port of cluster N, and the layer and x of the lane's pin.
 The pin script fails where the lane's north edge or the ports of any lane at
 the top leave that order.

@@ -11,6 +11,8 @@ set die [$block getDieArea]
 # signal pins by edge
 # Supply pins cover the block rather than an edge and are left out.
 set rows {}
+set inset {}
+set inset_limit 0.2
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
@@ -20,24 +22,35 @@ foreach bterm [$block getBTerms] {
     set layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    if {[$box yMax] == [$die yMax]} {
-      lappend rows [list 0 $x north [$bterm getName] $layer $x $y]
-    } elseif {[$box xMax] == [$die xMax]} {
-      lappend rows [list 1 $y east [$bterm getName] $layer $x $y]
-    } elseif {[$box yMin] == [$die yMin]} {
-      lappend rows [list 2 $x south [$bterm getName] $layer $x $y]
-    } elseif {[$box xMin] == [$die xMin]} {
-      lappend rows [list 3 $y west [$bterm getName] $layer $x $y]
-    } else {
-      error "pins: [$bterm getName] is on no edge"
+    # Distance of the shape to each edge. A shape on the edge is 0 away.
+    # The top's lane_rst_n_N ports are pieces of M6 wire just inside the
+    # edge, over their lane pins, and take the nearest edge if it lies
+    # within $inset_limit um.
+    set gaps [list \
+      [expr {([$die yMax] - [$box yMax]) / double($dbu)}] \
+      [expr {([$die xMax] - [$box xMax]) / double($dbu)}] \
+      [expr {([$box yMin] - [$die yMin]) / double($dbu)}] \
+      [expr {([$box xMin] - [$die xMin]) / double($dbu)}]]
+    set side [lindex [lsort -real -indices $gaps] 0]
+    set gap [lindex $gaps $side]
+    if {$gap > $inset_limit} {
+      error "pins: [$bterm getName] is on no edge ([format %.3f $gap] um inside the nearest)"
     }
+    if {$gap > 0} {
+      lappend inset [format "%s %.3f" [$bterm getName] $gap]
+    }
+    set position [expr {$side % 2 == 0 ? $x : $y}]
+    lappend rows [list $side $position [lindex {north east south west} $side] [$bterm getName] $layer $x $y]
   }
 }
 
 # edges clockwise from north, each west to east or south to north
 set rows [lsort -integer -index 0 [lsort -real -index 1 $rows]]
 set out [open $::env(OUT_PINS) w]
-puts $out "# edge name layer x y (um)"
+puts $out "# edge name layer x y (um, centre of the shape)"
+foreach entry $inset {
+  puts $out "# [lindex $entry 0] lies [lindex $entry 1] um inside its edge"
+}
 foreach row $rows {
   puts $out [format "%s %s %s %.3f %.3f" {*}[lrange $row 2 end]]
 }
@@ -79,4 +92,4 @@ if {$::env(LEVEL) eq "lane"} {
     }
   }
 }
-puts "pins: [llength $rows] pins of $design written"
+puts "pins: [llength $rows] pins of $design written, [llength $inset] of them inside the edge: [join $inset {, }]"
