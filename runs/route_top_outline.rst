@@ -276,10 +276,15 @@ R16 the top's own mean is 282.9 ps and the block's 316.9 ps, 34.0 ps apart,
 so the figure no longer covers the lag. A lag computed in the constraints
 from the lane pins' clock arrival would follow the layout; it is not built.
 
-The synthesized netlist of the top came out with 13,757 cells in one rerun
-of synthesis against 13,755 in the netlist that the layouts R14 to R16
-start from, from the same RTL and script; sign-off's size and
-equivalence checks of R16 read the rerun netlist and pass.
+Synthesis reads the top's func constraints, and commit bfcbd3a changed
+them (the ``wp_hit`` bounds from lane R7). Synthesis before that change gives
+13,755 cells by sign-off's count, and with it 13,757; three runs at the
+current constraints gave the same netlist byte for byte, and a run with the
+constraints of the commit before bfcbd3a gave the older netlist byte for
+byte. R16 starts from the netlist of the current constraints, and sign-off's
+size and equivalence checks of R16 read it and pass. The two counts come
+from that change of the constraints, not from a synthesis that varies from
+run to run.
 
 Timing audits
 -------------
