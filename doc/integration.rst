@@ -99,16 +99,15 @@ is ``sce_lane`` or ``sce_top``.
      - ``views-lane``
      - ``pins/cluster_order.tcl`` and the lane's ``6_final.odb``
 
-The views were last made by ``make views`` at commit fb010db from the final
-databases of lane R7 and top R11 (flow at commit 3e8daf3). Each resolved SDC
-gave the same worst slack in a plain timer as in the session that wrote it,
-at SS: lane func setup 3.022 ps and hold 26.756 ps, lane shift 94.661 and
-35.063 ps, top func 23.288 and 26.748 ps, top shift 599.552 and 26.748 ps.
-These are the flow's timer's figures at SS alone; the sign-off figures are in
-the run records. The top's views have not been made again from top R16,
-whose flow changes the lane_rst_n ports, the top's constraints in shift mode
-and the ECO margin; the figures of R11 in these notes stand until they are. The top's GDS leaves the SRAM macros empty, since the kit
-has no layout for them.
+The views were last made by ``make views`` with the scripts of commit
+aa0e617 from the final databases of lane R7 and top R16, which the release
+run rebuilt unchanged from a clean checkout (run record Release 1.0). Each
+resolved SDC gave the same worst slack in a plain timer as in the session
+that wrote it, at SS: lane func setup 3.022 ps and hold 26.756 ps, lane
+shift 94.661 and 35.063 ps, top func 40.771 and 36.167 ps, top shift 283.502
+and 37.640 ps. These are the flow's timer's figures at SS alone; the sign-off
+figures are in the run records. The top's GDS leaves the SRAM macros empty,
+since the kit has no layout for them.
 
 The project's constraints take their reference pins and the hold budget of
 ``wp_hit`` from the mean clock arrival, which the sign-off helper measures at
@@ -212,7 +211,7 @@ mode.
 Insertion is the arrival at the registers from the clock port, at SS unless
 another corner is named. Lane figures are from the whole sign-off run on lane
 R7, derates included. Top figures are from the target scripts on the final
-database of top R11, with wires estimated from placement and no derates; the
+database of top R16, with wires estimated from placement and no derates; the
 top's sign-off run judges its clocks by its own bars.
 
 .. list-table::
@@ -240,35 +239,36 @@ top's sign-off run judges its clocks by its own bars.
      - 595 ps through both levels (345 ps to the lane pins, at most 250 ps
        inside a lane), 100 ps skew over both levels
      - mean 183.5 ps at SS, 130.9 ps at TT and 102.4 ps at FF inside a lane
-       from its pin (lane R7). Mean 579.4 ps at the top's registers and 561.8
-       ps over both levels (top R11)
-     - 38.9 ps over both levels, 11.4 ps at the top's registers (top R11)
+       from its pin (lane R7). Mean 566.7 ps at the top's registers and 551.1
+       ps over both levels (top R16)
+     - 34.9 ps over both levels, 7.4 ps at the top's registers (top R16)
    * - ``xbar_clk``
      - ``xbar_clk``, through the top's tree
      - ``scan_clk``, through the same multiplexer and tree
      - 350 ps, 80 ps skew
-     - 409.4 ps, over the 350 ps budget (top R11; listed in the open items)
-     - 2.9 ps (top R11)
+     - 384.4 ps, over the 350 ps budget (top R16; listed in the open items)
+     - 3.7 ps (top R16)
    * - ``apb_clk``
      - ``apb_clk``, through the top's tree
      - ``scan_clk``, through the same multiplexer and tree
      - none
-     - 267.4 ps (top R11)
-     - 4.2 ps (top R11)
+     - 276.3 ps (top R16)
+     - 5.5 ps (top R16)
    * - lane ``scan_clk`` pins
      - held low
      - ``scan_clk``, on a branch of its own that timing repair leaves alone
      - balanced against the top's registers, less the lane's own insertion
-     - pins at 261.3 to 262.1 ps against a target of 235.1 ps after the tree
-       (top R11, flow's estimate)
+     - pins at 283.5 to 284.3 ps against a target of 219.1 ps after the tree
+       (top R16, flow's estimate): the branch adds no delay, and the pins
+       lie 64.8 ps later than the target, so in shift mode the lanes'
+       registers clock after the top's (listed in the open items)
      - 0.8 ps between the eight pins (same run)
 
 In shift mode only the arrival at the lane ``scan_clk`` pins has been
 measured, and the other registers take ``scan_clk`` through the functional
 trees behind their multiplexers. The top's constraints take the lane's mean
-``lane_clk`` arrival on lane R6 as numbers for ``wp_hit`` (see Timing
-exceptions); lane R7's is 14.7 ps later at SS, so the bound is that much
-tighter than the budget.
+``lane_clk`` arrival on lane R7 as numbers for ``wp_hit`` (271.3, 194.3 and
+151.4 ps at SS, TT and FF; see Timing exceptions).
 
 Power-up
 ~~~~~~~~
@@ -562,13 +562,13 @@ timed as usual in both modes (design review R20).
      - The lane adds 300 ps from its pins to its reset synchronizers.
      - none inside one clock (bound at the lane pins)
    * - top
-     - ``set_max_delay`` 804.1, 731.4 and 691.5 ps and ``set_min_delay``
+     - ``set_max_delay`` 818.8, 741.8 and 698.9 ps and ``set_min_delay``
        438.0, 317.6 and 244.5 ps at SS, TT and FF, func mode only
      - to ``wp_hit_N``, from the ``lane_clk_N`` edge at the port
      - The 665 ps budget counts from the lane's mean ``lane_clk`` arrival,
        which lies inside the lane's timing model, and the limits give these
        ports no budget of their own. The maximum is 1250 ps less 37.5 ps of
-       uncertainty and 665 ps, plus the lane's mean arrival on R6. The
+       uncertainty and 665 ps, plus the lane's mean arrival on R7. The
        minimum is the cluster's 430 ps capture, scaled by corner, plus the
        8 ps hold uncertainty.
      - none inside one clock (port bound)
@@ -700,8 +700,8 @@ pins and each lane 0.6% inside it.
      - whole sign-off run on lane R7
    * - top
      - 2.4% from the bumps to the lane supply pins
-     - 1.78% on VDD, 1.89% on VSS (12.4 and 13.2 mV)
-     - sign-off run on top R11, at its power on the workload at TT
+     - 1.76% on VDD, 1.89% on VSS (12.3 and 13.2 mV)
+     - sign-off run on top R16, at its power on the workload at TT
 
 The two levels' drops add to at most 2.11%, within the 3% of each rail.
 
@@ -723,9 +723,9 @@ top.
      - 1,371
      - final database of lane R7
    * - top
-     - 4.75%
-     - 2,347
-     - final database of top R11
+     - 5.57%
+     - 2,873
+     - final database of top R16
 
 Both figures are from the target scripts on the final databases. Lane R6
 held 2,436 more cells on the tap inputs, for shift mode alone, and missed
@@ -741,13 +741,13 @@ Figures that rest on the items below are estimates, not sign-off figures.
   every corner. Every timing and power figure that involves them is an
   estimate: the top's slack on the match loop and at the SRAM inputs, the
   SRAM share of the top's hold buffers (950 cells on R10), and the top's
-  power (68.9 mW on R11, with 1.5 mW for each register file and 3 mW for
-  each capture buffer) and drop.
+  power (69.3 mW on R16, 51.3 mW of it the macros', with 1.5 mW for each
+  register file and 3 mW for each capture buffer) and drop.
 * The top is built and timed with the lane as its abstract (its LEF and
   timing model). The top's slack rests on the model's timing arcs, and the
   clock figures over both levels and the target of the lane ``scan_clk``
   branch take the lane's clock insertion from it. The top's ``wp_hit``
-  bounds use the lane's mean arrival from lane R6's sign-off as numbers.
+  bounds use the lane's mean arrival from lane R7's sign-off as numbers.
 * In shift mode the lane's timing model has only ``lane_clk`` checks, so the
   lane pins are not timed at the top in that mode; flat timing of both
   netlists (``make targets-flat``) times them.
