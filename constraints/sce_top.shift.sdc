@@ -22,9 +22,13 @@ set shift_outputs [get_ports {wp_hit_* axis_tdata[*] axis_tvalid axis_tlast apb_
 set xbar_outputs [get_ports {xbar_out[*]}]
 # The budgets count from the block's mean scan_clk arrival. At this level the
 # lanes are models, and the mean arrival sees only the top's 4,014 scan_clk
-# registers; the lanes' 44,336 registers, which clock later, make the block's
-# mean later by the figures below (ps per corner, flat timing of lane R7 and
-# top R11). Where the lanes' cells are not seen, the output hold budget and
+# registers; where the lanes' 44,336 registers clock later, the block's mean
+# is later than the top's own. The clock tree stage delays the top's
+# registers in shift mode to the lanes' (nearest count of delay buffers, and
+# at most 12 ps apart at SS, or the stage fails). The figures below (ps per
+# corner) bound the lag that is left: they are the lag that flat timing of
+# lane R7 and top R11 measured before that alignment, above the stage's
+# tolerance. Where the lanes' cells are not seen, the output hold budget and
 # the input setup budget are therefore made that much harder. The other two
 # budgets stay on the top's own mean, which is the harder count for them.
 # With the lanes seen, as in flat timing, the mean arrival is the block's.

@@ -273,8 +273,94 @@ while {$mean < $scan_target - 10} {
 }
 puts [format "lane scan clocks: pins %.1f to %.1f ps, mean %.1f ps, target %.1f ps (top registers %.1f ps less %.1f ps in the lane), %d delay buffers" \
   $low $high $mean $scan_target $top_mean $scan_latency $scan_delays]
+
+# top registers in shift mode
+# The branch can only add delay, and where the spine makes it longer than
+# the top's own paths the lanes' registers clock after the top's in shift
+# mode, so that the block's mean scan_clk arrival lies after the top's own.
+# The top's registers take scan_clk through the test input of their clock
+# muxes, which nothing else uses, so delay buffers on that input move them
+# in shift mode alone, to the count that brings their mean arrival nearest
+# the lanes' registers (pin arrival plus the lane's own insertion). The
+# stage fails if that leaves them over scan_align_margin apart.
+set lane_scan_mean [expr {$mean + $scan_latency}]
+set scan_mode_pins {}
+set mux_x 0
+set mux_y 0
+dict for {port root_net} $root_nets {
+  set mux {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set mux [$iterm getInst]
+    }
+  }
+  if {$mux eq ""} {
+    error "top scan clocks: no mux drives [$root_net getName]"
+  }
+  set found 0
+  foreach iterm [$mux getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getId] == [$scan_net getId]} {
+      lappend scan_mode_pins $iterm
+      incr found
+    }
+  }
+  if {$found == 0} {
+    error "top scan clocks: [$mux getName] takes no scan_clk"
+  }
+  set mux_x [expr {$mux_x + [[$mux getBBox] xMin]}]
+  set mux_y [expr {$mux_y + [[$mux getBBox] yMin]}]
+}
+set mux_x [expr {$mux_x / [dict size $root_nets]}]
+set mux_y [expr {$mux_y / [dict size $root_nets]}]
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 0 [get_ports {lane_clk_* swp_clk xbar_clk apb_clk}]
+proc top_scan_arrival {} {
+  estimate_parasitics -placement
+  lassign [arrival_spread [register_clock_pins scan_branch]] count low mean high
+  if {$count == 0} {
+    error "top scan clocks: no top register on scan_clk in shift mode"
+  }
+  return $mean
+}
+set top_scan_delays 0
+set top_scan_mean [top_scan_arrival]
+set top_scan_start $top_scan_mean
+set top_scan_nets [list $scan_net]
+while {$top_scan_mean < $lane_scan_mean} {
+  if {$top_scan_delays == 12} {
+    error [format "top scan clocks: %.1f ps against %.1f ps after %d delay buffers" $top_scan_mean $lane_scan_mean $top_scan_delays]
+  }
+  set before $top_scan_mean
+  lappend top_scan_nets [branch_buffer clkbuf_scan_top_delay_$top_scan_delays $cts_delay_buffer \
+    [expr {$mux_x + ($top_scan_delays % 4) * $dbu}] $mux_y [lindex $top_scan_nets end] $scan_mode_pins]
+  incr top_scan_delays
+  set top_scan_mean [top_scan_arrival]
+  # The last buffer stays only where it ends nearer the lanes than the
+  # count before it.
+  if {$top_scan_mean - $lane_scan_mean > $lane_scan_mean - $before} {
+    incr top_scan_delays -1
+    set last [$block findInst clkbuf_scan_top_delay_$top_scan_delays]
+    set previous [lindex $top_scan_nets end-1]
+    foreach load $scan_mode_pins {
+      $load disconnect
+      $load connect $previous
+    }
+    set last_net [lindex $top_scan_nets end]
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $last_net
+    set top_scan_nets [lrange $top_scan_nets 0 end-1]
+    set top_scan_mean [top_scan_arrival]
+    break
+  }
+}
+if {abs($top_scan_mean - $lane_scan_mean) > $scan_align_margin} {
+  error [format "top scan clocks: top registers %.1f ps against the lanes' %.1f ps, over %d ps apart" \
+    $top_scan_mean $lane_scan_mean $scan_align_margin]
+}
+puts [format "top scan clocks: top registers %.1f ps, %.1f ps before, lanes' registers %.1f ps, %d delay buffers" \
+  $top_scan_mean $top_scan_start $lane_scan_mean $top_scan_delays]
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_scan_lanes_* [$inst getName]]} {
+  if {[string match clkbuf_scan_* [$inst getName]]} {
     $inst setDoNotTouch 1
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL"} {

@@ -43,6 +43,10 @@ set cts_max_skew 50
 # drive them by at least this much at the slow corner (ps).
 set sram_clock_lead 50
 set sram_clock_margin 10
+# shift mode: the top's registers' mean scan_clk arrival must lie within
+# this many ps of the lanes' registers' after the tree (SS, estimated); one
+# delay buffer is about 22 ps there
+set scan_align_margin 12
 set cts_delay_buffer BUFx4f_ASAP7_75t_R
 
 # repair after the tree
