@@ -11,7 +11,8 @@ terms, which gave R15 to R19. R20 to R24 were found by reading the reports
 of the first full pass through layout and sign-off (lane R3, top R5), and
 R25 to R29 by a review of the second top floorplan before it was built.
 R34 to R36 were found by reading the reports of top R11's sign-off and of
-the runs that followed.
+the runs that followed, and R37 by reading top R16's clock tree log against
+its flat timing.
 Each fix below is part of the Specification and the Interface, or of the
 constraints and layout scripts where it names them.
 
@@ -402,3 +403,24 @@ constraints and layout scripts where it names them.
        pin. A trial on top R13's global route with an M6 port reaching the
        edge broke M6's width table instead.
      - top routing and lvs (top R14)
+   * - R37
+     - In shift mode the lanes' registers clocked after the top's. The
+       branch to the lanes' ``scan_clk`` pins runs the length of the spine
+       and can only add delay: on top R16 the pins lay at 283.5 to 284.3 ps
+       against their target of 219.1 ps at SS (flow's estimate after the
+       tree), so the lanes' registers came at 563.8 ps and the top's at
+       514.2 ps. The block's mean ``scan_clk`` arrival then lay 34.0 ps
+       after the top's own at FF, against the 19.8 ps that the top's
+       shift constraints allow for, and flat timing missed shift-mode hold
+       at FF on 116 ends by up to 10.1 ps (115 ``axis_tdata``, one
+       ``xbar_out``).
+     - medium
+     - The clock tree stage puts delay buffers on the test input of the
+       top's three clock muxes, which carries ``scan_clk`` in shift mode
+       alone, to the count that brings the top's registers nearest the
+       lanes', and fails if they stay over 12 ps apart at SS. On top R17
+       two buffers take the top's registers from 514.2 to 557.2 ps, against
+       the lanes' 563.8 ps. The shift constraints keep their 18.5 to 19.8 ps
+       allowance for the lag that is left.
+     - flat timing on top R17 (shift mode met at SS, TT and FF, +7.6 ps at
+       FF); top sign-off slack
