@@ -304,3 +304,66 @@ stopped after 108 minutes for lack of time.
    FAIL  constrained  19 of 20 items passed, 14058 s
            note: timed by set_max_delay alone, with no port budget: apb_rst_n, lane_rst_n_0, ...
    figures: timed_endpoints=33208 exceptions=22 excepted_endpoints=1272 max_delays_ns=9.7801
+
+The release run of commit aa0e617 runs the timing audits on R16 (run record
+Release 1.0).
+
+Top R17
+-------
+
+R16's clock tree log gives the lanes' ``scan_clk`` pins at 283.5 to 284.3
+ps against their target of 219.1 ps at SS: the branch through the spine can
+only add delay, so in shift mode the lanes' registers (563.8 ps, pin arrival
+plus the lane's 279.9 ps) clocked 49.6 ps after the top's (514.2 ps), and
+the block's mean arrival lay 34.0 ps after the top's own at FF (design
+review R37). R17 is R16's flow with one change in the clock tree stage
+(commit 0316f9d): delay buffers on the test input of the top's three clock
+muxes, which carries ``scan_clk`` in shift mode alone, to the count that
+brings the top's registers nearest the lanes'. Two buffers put them at
+557.2 ps. Everything before the clock tree stage is R16's. A second build
+of commit 0316f9d's flow from the floorplan gave the same final DEF and
+netlist byte for byte.
+
+The flow's final report at SS gives setup +32.0 ps (swp_clk) and +27.0 ps
+(xbar_clk) against R16's +41.4 and +31.7 ps, and its hold buffers fall from
+2,873 to 2,202. Sign-off without the function checks and the timing audits,
+in three runs on the same database (flow at commit 0316f9d, sign-off 1.6d):
+
+.. code-block:: text
+
+   PASS  slack (42 of 42), corners, power, ir, placement, size, structure,
+         grid, equiv, rtl, crossings, macros, gatesim
+   OPEN  parasitics   12352 of 51098 loaded nets have no or partial parasitics
+   OPEN  electrical   port_buffers: 12352 ports meet logic with no buffer or pad between
+   OPEN  routing      4 of 41 items passed
+   OPEN  lvs          245 shorts: VDD to VSS to _05113_ to _05116_, _03550_ to net6650, ...
+   OPEN  drc          3 of 10 items passed
+   figures: power_mw=100.44 period_ns=1.176 setup_slack_ns=0.041382 hold_slack_ns=0.010763
+            die_area_um2=76986 cell_area_um2=4205.2 wire_length_um=5.1176e+05
+
+Setup is +41.4 ps and hold +10.8 ps at sign-off (R16: +43.0 and +1.2 ps).
+Power is 100.4 mW: these runs find the lane's own sign-off run and count
+each lane with its 3.93 mW, where R16's run, made in a folder without it,
+counted the lanes at what their timing model states, which is nothing. Drop
+passes. The router's checker finds 6,195 markers, 6,045 in the register
+files' pin channels (x = 385 to 435 um), 145 in the spine's east end and 5
+elsewhere; DRC fails the same 7 rules in the channels (22 M4.S.2, 132
+M5.S.2, 160 M6.S.2, 6 M7.S.2, 11 V4, 121 V5 and 26 V6 spacing); LVS finds
+245 shorts. The figures are recorded with ``--record``.
+
+The target scripts on R17 give utilization 51.9%, hold buffers 4.33% of the
+cell area, SLVT 12.35%, 36,296 cells with taps, swp_clk 552.9 ps mean with
+35.1 ps skew over both levels, and xbar_clk 386.1 ps (missed, 350 ps). Flat
+timing of lane R7 and top R17 with sign-off's parasitics meets both modes
+at SS, TT and FF:
+
+.. code-block:: text
+
+   flat timing, func mode, slow corner:   swp_clk setup +40.4, hold +26.4; xbar_clk +28.5, +37.7
+   flat timing, func mode, fast corner:   swp_clk hold +7.6; xbar_clk +14.8; apb_clk +14.4
+   flat timing, shift mode, slow corner:  scan_clk hold +26.4
+   flat timing, shift mode, typical:      scan_clk hold +15.2
+   flat timing, shift mode, fast corner:  scan_clk hold +7.6
+
+The timing audits and the function checks have not been run on R17. The
+function checks read the RTL and bench alone, which R17 leaves as they are.
