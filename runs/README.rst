@@ -454,9 +454,31 @@ global-route trials of :doc:`route_top_channel`.
      - 35,381
      - 5.57%
      - :doc:`route_top_outline`
+   * - release 1.0
+     - ``make signoff`` from a clean checkout of aa0e617: lane R7 and top
+       R16 rebuilt byte for byte, whole sign-off of both levels
+     - as R16
+     - as R16
+     - as R16
+     - as R16
+     - as R16
+     - as R16
+     - as R16
+     - :doc:`release`
+   * - top R17
+     - GDS, sign-off without the function checks and the timing audits
+     - sign-off +41.4 / 0
+     - sign-off +10.8 (FF)
+     - 2 tracks over the reserve, none short
+     - 5,925 router markers; sign-off routing 6,195, lvs 245 shorts, drc 7 rules
+     - 4,205
+     - 36,296
+     - 4.33%
+     - :doc:`route_top_outline`
 
-Top R16 is the current top, on floorplan F2g: the outline of the die-area
+Top R17 is the current top, on floorplan F2g: the outline of the die-area
 goal (454.032 x 169.56 um, 76,986 um\ :sup:`2`, 51.9% top utilization).
+Release 1.0 was cut on R16, the top before it.
 Top R5's flat timing reads the flow's own extraction
 of the top, with the shorted wires as they are, and the lane's sign-off
 extraction, so its slack figures are not sign-off figures.
