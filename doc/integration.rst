@@ -109,6 +109,13 @@ and 37.640 ps. These are the flow's timer's figures at SS alone; the sign-off
 figures are in the run records. The top's GDS leaves the SRAM macros empty,
 since the kit has no layout for them.
 
+These are the views of release 1.0. Top R17, built after the release from
+the flow of commit 0316f9d, changes only the top's shift-mode clocks (see
+Clocks) and what timing repair made of them. ``make views`` on lane R7 and
+top R17 made its views too, and each resolved SDC of the top again gave the
+same slack in the plain timer: func setup 42.278 ps and hold 36.167 ps,
+shift 213.162 and 39.613 ps.
+
 The project's constraints take their reference pins and the hold budget of
 ``wp_hit`` from the mean clock arrival, which the sign-off helper measures at
 run time. The hand-off SDC carries none of that. It is written by
@@ -260,8 +267,11 @@ top's sign-off run judges its clocks by its own bars.
      - balanced against the top's registers, less the lane's own insertion
      - pins at 283.5 to 284.3 ps against a target of 219.1 ps after the tree
        (top R16, flow's estimate): the branch adds no delay, and the pins
-       lie 64.8 ps later than the target, so in shift mode the lanes'
-       registers clock after the top's (listed in the open items)
+       lie 64.8 ps later than the target, so on R16 the lanes' registers
+       clock 49.6 ps after the top's in shift mode. On R17 two delay
+       buffers at the test input of the top's clock muxes put the top's
+       registers at 557.2 ps against the lanes' 563.8 ps (design review
+       R37)
      - 0.8 ps between the eight pins (same run)
 
 In shift mode only the arrival at the lane ``scan_clk`` pins has been
@@ -759,9 +769,12 @@ Status
 ------
 
 The design is not signed off. Sign-off runs at each level with
-``signoff/sce_lane.toml`` and ``signoff/sce_top.toml``, the lane first. The
-lane gives SIGNOFF PASS on R7. The top's sign-off on R11 passes its timing,
-power, drop and function checks and leaves routing, DRC and LVS open at the
-register files' pin edges. Every open item stands in ``signoff/pending``
-with its best figure and its cause, and the measured results of each run are
-kept in ``runs/``.
+``signoff/sce_lane.toml`` and ``signoff/sce_top.toml``, the lane first.
+Release 1.0 (commit aa0e617) carries lane R7, which gives SIGNOFF PASS, also
+with ``--release``, and top R16. The top's sign-off of R16 passes its
+timing, power, drop and function checks and leaves routing, DRC and LVS
+open in the register files' pin channels; R17's, run without the function
+checks and the timing audits, leaves the same three open. Every open item
+stands in ``signoff/pending`` with its best figure and its cause, and the
+measured results of each run are kept in ``runs/`` (run records Release 1.0
+and route_top_outline).
