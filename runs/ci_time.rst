@@ -64,3 +64,8 @@ A CI run in a clean clone of commit 2ed4c31 with an empty HOME passed in
 beside it for a few minutes), with the top's early check again ending last (sdc 31 of 31 at
 1,179 s). That commit adds the bad cases of the pin-buffer and cluster-net
 checks to CI, which take seconds.
+
+A CI run in a clean clone of commit 3f34e8b, which carries the top's
+shift-mode clock alignment, with an empty HOME passed in 19.7 minutes
+(1,184 s), beside one single-threaded timing audit of the release run,
+with the top's early check ending last (sdc 31 of 31 at 1,174 s).
