@@ -305,8 +305,9 @@ stopped after 108 minutes for lack of time.
            note: timed by set_max_delay alone, with no port budget: apb_rst_n, lane_rst_n_0, ...
    figures: timed_endpoints=33208 exceptions=22 excepted_endpoints=1272 max_delays_ns=9.7801
 
-The release run of commit aa0e617 runs the timing audits on R16 (run record
-Release 1.0).
+The release run of commit aa0e617 ran the timing audits on R16, and they
+pass in 8,888 s: clocks 16 of 16, exceptions 3 of 3, constrained 19 of 19
+and sdc 31 of 31 (run record Release 1.0).
 
 Top R17
 -------

@@ -20,11 +20,16 @@ block with its 22 SRAMs at the east end. The design is **not signed off**.
 checkout of it (run record `runs/release.rst`) and rebuilt lane R7 and top
 R16 byte for byte. The lane gives SIGNOFF PASS in both modes, and `signoff
 run signoff/sce_lane.toml --release` gives SIGNOFF PASS. The top is not
-signed off: its whole sign-off run is in the release record, with routing,
-DRC and LVS open in the register files' pin channels, where the kit's
+signed off. Its whole sign-off run gives SIGNOFF FAIL: 24 checks pass, the
+timing audits (clocks, sdc, constrained and exceptions) among them; routing,
+DRC and LVS are open in the register files' pin channels, where the kit's
 register-file abstract puts half of its signal pins beside its own M4
-supply stripes, two `tool:` rows at the abutted cluster ports, and the
-misses below.
+supply stripes; parasitics and electrical are open as `tool:` rows at the
+abutted cluster ports; and the record check fails, since that run counts
+each lane's own power (100.75 mW against R16's recorded 69.3 mW) and the
+timing audits' four figures had never been recorded. `make signoff` took 3
+hours 25 minutes and ended with status 1, from the top's verdict and two
+target misses (xbar_clk insertion, and flat shift-mode hold at FF on R16).
 
 After the release, top R17 (flow at commit 0316f9d) delays the top's
 registers to the lanes' in shift mode (design review R37), and flat timing
@@ -47,7 +52,7 @@ views of release 1.0 are R16's; `doc/integration.rst` gives their figures.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | lane sign-off, both modes | SIGNOFF PASS | **SIGNOFF PASS** (28 checks passed), and SIGNOFF PASS with `--release` | release 1.0 (lane R7 rebuilt), commit aa0e617, `runs/release.rst` |
-| top sign-off, both modes | SIGNOFF PASS | not signed off: routing (6,195 markers), DRC (7 rules) and LVS (245 shorts) open in the register files' pin channels; parasitics and electrical as `tool:` rows (see below); the timing audits not run on R17. Release 1.0 (R16): see `runs/release.rst` | top R17, commit 0316f9d, `runs/route_top_outline.rst` |
+| top sign-off, both modes | SIGNOFF PASS | not signed off: routing (6,195 markers), DRC (7 rules) and LVS (245 shorts) open in the register files' pin channels; parasitics and electrical as `tool:` rows (see below); the timing audits not run on R17. Release 1.0 (R16): SIGNOFF FAIL, all failures open items but the record check, see `runs/release.rst` | top R17, commit 0316f9d, `runs/route_top_outline.rst` |
 | die area | at most 7,000 um2 a lane, 77,000 um2 the die | lane 6,985.8 um2; die 76,986 um2 (454.032 x 169.56 um), both from sign-off's placement check | lane R7, top R17 |
 | swp_clk 850 MHz, setup at SS | slack >= 0 | lane +5.5 ps, top +41.4 ps (sign-off, worst of every clock and mode) | lane R7, top R17 |
 | lane_clk 800 MHz, setup at SS | slack >= 0 | met in the lane's sign-off; lane_clk mean arrival 271.3 ps | lane R7 |
