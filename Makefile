@@ -51,6 +51,7 @@ LANE_ENV := LEVEL=lane SIGNOFF_ROLE=slow NUM_CORES=4 FLOW_DIR=$(CURDIR)/flow RES
 LANE_SETTINGS := $(PLATFORM_SCRIPTS) flow/lane/settings.tcl
 LANE_CONSTRAINTS := $(LANE_SDC) constraints/sce_lane.common.sdc
 LANE_ALL_CONSTRAINTS := $(LANE_CONSTRAINTS) constraints/sce_lane.shift.sdc
+LANE_SHIFT_CONSTRAINTS := constraints/sce_lane.shift.sdc constraints/sce_lane.common.sdc
 
 # The chains are stitched after global placement once the stitch script exists.
 SCAN_STITCH := $(wildcard flow/scan_stitch.tcl)
@@ -69,6 +70,7 @@ $(eval $(call inputs,$(LANE)/5_eco,$(LANE)/5_detail_route.odb $(LANE_ALL_CONSTRA
 $(eval $(call inputs,$(LANE)/6_final,$(LANE)/5_eco.odb $(LANE_ALL_CONSTRAINTS) $(LANE_SETTINGS) flow/final.tcl))
 $(eval $(call inputs,$(LANE)/6_final_gds,$(LANE)/6_final.def flow/gds.py))
 $(eval $(call inputs,$(LANE)/views,$(LANE)/6_final.odb $(LANE)/6_final.spef $(LANE_CONSTRAINTS) $(LANE_SETTINGS) flow/lane/views.tcl))
+$(eval $(call inputs,$(LANE)/views_shift,$(LANE)/6_final.odb $(LANE)/6_final.spef $(LANE_SHIFT_CONSTRAINTS) $(LANE_SETTINGS) flow/lane/views.tcl))
 
 $(LANE)/1_floorplan.odb $(LANE)/1_floorplan.def &: $(LANE)/1_floorplan.sum
 	$(call run_layout,$(LANE_ENV),flow/lane/floorplan.tcl,$(LANE)/logs/1_floorplan.log)
@@ -108,6 +110,15 @@ $(LANE)/sce_lane.lef $(LANE)/sce_lane_slow.lib $(LANE)/sce_lane_fast.lib $(LANE)
 	$(call run_layout,$(LANE_ENV) STAGE=6_final CORNER=slow,flow/lane/views.tcl,$(LANE)/logs/views_slow.log)
 	$(call run_layout,$(LANE_ENV) STAGE=6_final CORNER=typical,flow/lane/views.tcl,$(LANE)/logs/views_typical.log)
 	$(call run_layout,$(LANE_ENV) STAGE=6_final CORNER=fast,flow/lane/views.tcl,$(LANE)/logs/views_fast.log)
+
+# shift-mode models, which the top's constraint check reads in shift mode
+LANE_SHIFT_MODELS := $(foreach corner,slow typical fast,$(LANE)/sce_lane_shift_$(corner).lib)
+LANE_SHIFT_ENV := $(LANE_ENV) STAGE=6_final MODE=shift SDC_FILE=$(CURDIR)/constraints/sce_lane.shift.sdc
+
+$(LANE_SHIFT_MODELS) &: $(LANE)/views_shift.sum
+	$(call run_layout,$(LANE_SHIFT_ENV) CORNER=slow,flow/lane/views.tcl,$(LANE)/logs/views_shift_slow.log)
+	$(call run_layout,$(LANE_SHIFT_ENV) CORNER=typical,flow/lane/views.tcl,$(LANE)/logs/views_shift_typical.log)
+	$(call run_layout,$(LANE_SHIFT_ENV) CORNER=fast,flow/lane/views.tcl,$(LANE)/logs/views_shift_fast.log)
 
 lane-floorplan: $(LANE)/1_floorplan.odb
 lane-place: $(LANE)/4_detail_place.odb

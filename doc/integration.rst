@@ -74,6 +74,10 @@ is ``sce_lane`` or ``sce_top``.
      - ``lane/sce_lane_<corner>.lib``
      - ``views-lane``
      - the same, one corner a session, constraints without the driving cell
+   * - Liberty timing model of the lane in shift mode at SS, TT and FF
+     - ``lane/sce_lane_shift_<corner>.lib``
+     - ``views-lane``
+     - the same, from the lane's shift constraints
    * - netlist after the final stage, scan chains stitched
      - ``<level>/<design>.v``
      - ``views-<level>``

@@ -8,7 +8,8 @@ VIEW_MODES := func shift
 VIEW_CORNERS := slow typical fast
 TIMING_TOOL ?= openroad
 VIEW_ENV = FLOW_DIR=$(CURDIR)/flow NUM_CORES=4 LANE_VIEWS=$(abspath $(VIEWS)/lane)
-LANE_ABSTRACTS := $(VIEWS)/lane/sce_lane.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lane/sce_lane_$(corner).lib)
+LANE_ABSTRACTS := $(VIEWS)/lane/sce_lane.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lane/sce_lane_$(corner).lib) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lane/sce_lane_shift_$(corner).lib)
 
 .PHONY: views views-lane views-top check-constraints check-constraints-lane check-constraints-top \
 	test-check-constraints test-scan-table

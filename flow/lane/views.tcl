@@ -17,7 +17,12 @@ read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 read_spef $::env(RESULTS_DIR)/$::env(STAGE).spef
 
-if {$corner eq "slow"} {
+# The shift-mode model is written from the shift constraints and carries no
+# abstract, which comes from the func session at the slow corner.
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set write_abstract [expr {$mode eq "func" && $corner eq "slow"}]
+
+if {$write_abstract} {
   set lef_file $::env(VIEWS_DIR)/sce_lane.lef
   write_abstract_lef -bloat_occupied_layers $lef_file
 }
@@ -49,7 +54,7 @@ proc cut_obstruction {text layer hole} {
   set start [lindex $head 1]
   return [string replace $text [expr {$start + 1}] [lindex $whole 1] [join $rects "\n     "]]
 }
-if {$corner eq "slow"} {
+if {$write_abstract} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set pin [lindex [[lindex [[$block findBTerm lane_rst_n] getBPins] 0] getBoxes] 0]
@@ -83,7 +88,7 @@ if {$corner eq "slow"} {
 # on the same layer (ODB-0420), so the abstract gives each of these pins, and
 # the cover on their layers, one database unit less at the lane's edge, and
 # the top's port keeps the pin's whole shape. The layout keeps its pins.
-if {$corner eq "slow"} {
+if {$write_abstract} {
   set edge [expr {double([[$block getDieArea] yMax]) / $dbu}]
   set unit [expr {1.0 / $dbu}]
   set channel [open $lef_file]
@@ -127,4 +132,6 @@ if {$corner eq "slow"} {
   close $channel
   puts "tap edge: $shrunk pin shapes and $cut obstructions on [dict keys $pin_layers] one unit short of the edge in the abstract"
 }
-write_timing_model -library_name sce_lane_$corner $::env(VIEWS_DIR)/sce_lane_$corner.lib
+
+set model [expr {$mode eq "func" ? "sce_lane_$corner" : "sce_lane_${mode}_$corner"}]
+write_timing_model -library_name $model $::env(VIEWS_DIR)/$model.lib
