@@ -447,11 +447,11 @@ that it can't read, and on any unconstrained endpoint. An endpoint that only
 inputs without an input delay reach (``cfg_req``, and ``scan_in`` in func
 mode) passes where every path to it falls under a ``set_max_delay``. ``make
 test-check-constraints`` shows it refusing a copy of the lane's constraints
-with one synchronizer pin misspelled. It passes both modes of the lane and
-func mode of the top, and fails the top's shift mode: the lane's timing
-model is written in func mode and has no arcs on ``scan_clk``, so 12,705
-endpoints at the lane pins and behind them are unconstrained there (top R16;
-listed in the open items).
+with one synchronizer pin misspelled. At the top it reads the lane's timing
+model of the mode that it checks, because the func model has no arcs on
+``scan_clk`` and leaves 12,704 endpoints at the lane pins and behind them
+unconstrained in shift mode (top R17). It passes both modes of both levels on lane R7
+and top R17 (run record Constraint check in shift mode).
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
@@ -762,9 +762,17 @@ Figures that rest on the items below are estimates, not sign-off figures.
   clock figures over both levels and the target of the lane ``scan_clk``
   branch take the lane's clock insertion from it. The top's ``wp_hit``
   bounds use the lane's mean arrival from lane R7's sign-off as numbers.
-* In shift mode the lane's timing model has only ``lane_clk`` checks, so the
-  lane pins are not timed at the top in that mode; flat timing of both
-  netlists (``make targets-flat``) times them.
+* The top's layout and its sign-off read the func timing model of the lane
+  in both modes. It has only ``lane_clk`` checks, so the lane pins are not
+  timed at the top in shift mode; flat timing of both netlists (``make
+  targets-flat``) times them.
+* The shift-mode model relates every arc to the lane's ``scan_clk`` pin,
+  those of the ``swp_clk`` registers too (``rb_*``, ``scan_in[1]``,
+  ``scan_out[1]``, ``swp_rst_n``), since the lane's shift constraints put
+  one clock on both clock ports. The top clocks those registers through the
+  lane's ``swp_clk`` pin, which ``scan_clk`` reaches about 150 ps after the
+  ``scan_clk`` pin on top R17 at SS. The model therefore serves the
+  constraint check, and its slack at those pins is not valid.
 
 The lane's figures come from its own sign-off on extracted parasitics and rest
 on neither.

@@ -132,7 +132,8 @@ check-constraints-lane: $(FINAL_LANE)/6_final.odb $(FINAL_LANE)/6_final.spef scr
 		$(call check_constraints,lane,$(FINAL_LANE),$(CONSTRAINT_DIR)/sce_lane.$$mode.sdc,$(CHECKS)/constraints/sce_lane.$$mode.log) || status=1; \
 	done; exit $$status
 
-check-constraints-top: $(FINAL_TOP)/6_final.odb $(FINAL_TOP)/6_final.spef $(FINAL_LANE)/sce_lane.lef scripts/check_constraints.py
+check-constraints-top: $(FINAL_TOP)/6_final.odb $(FINAL_TOP)/6_final.spef $(FINAL_LANE)/sce_lane.lef \
+		$(FINAL_LANE)/sce_lane_shift_slow.lib scripts/check_constraints.py
 	status=0; for mode in $(VIEW_MODES); do \
 		$(call check_constraints,top,$(FINAL_TOP),$(CONSTRAINT_DIR)/sce_top.$$mode.sdc,$(CHECKS)/constraints/sce_top.$$mode.log) || status=1; \
 	done; exit $$status

@@ -485,6 +485,8 @@ extraction, so its slack figures are not sign-off figures.
 
 The checks that CI runs at the lane's global placement are recorded in
 :doc:`ci_lane_checks`.
+The constraint check of both levels in both modes, with the lane's
+shift-mode model, is recorded in :doc:`check_constraints_shift`.
 
 Run times of P6 and P7 on 8 threads, in seconds:
 

@@ -3,6 +3,16 @@ source $root/flow/platform.tcl
 source $root/flow/$::env(LEVEL)/settings.tcl
 set_threads
 
+# The top reads the lanes' timing model of the mode it checks, because the
+# func model has no arcs on scan_clk. The mode is named by the constraint file.
+set constraint_mode [lindex [split [file tail $::env(SDC_FILE)] .] end-1]
+if {$::env(LEVEL) eq "top" && $constraint_mode ne "func"} {
+  proc block_libs {corner} {
+    global constraint_mode
+    concat [sram_libs] [list $::env(LANE_VIEWS)/sce_lane_${constraint_mode}_$corner.lib]
+  }
+}
+
 set ::env(SIGNOFF_ROLE) slow
 set ::clock_tree_built 1
 read_cells slow
