@@ -11,7 +11,15 @@
 # stand for several edges. The proc returns the number of edges short of
 # tracks: 0 only where both lines are read, agree on the edge count and give
 # OVER_RESERVE tracks. It fails on a route whose summary it can't read.
+# Where the last extra iteration ends with no overflow, laypnr prints no
+# GRT-9038 line for it and writes no congestion report. The route is then
+# clean only if the final congestion table (GRT-0096) totals 0 / 0 / 0.
 proc route_capacity_verdict {messages over_reserve} {
+  if {$over_reserve == 0 && [regexp {GRT-0096\] Final congestion report:.*?\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+) /\s+(\d+) /\s+(\d+)} $messages -> horizontal vertical total]} {
+    if {$horizontal == 0 && $vertical == 0 && $total == 0} {
+      return 0
+    }
+  }
   set summaries [regexp -all -inline {GRT-9038\] Overflow: (\d+) tracks on (\d+) gcell edges, (\d+) edges short of tracks} $messages]
   if {![llength $summaries]} {
     if {$over_reserve == 0} {
