@@ -23,17 +23,24 @@ foreach {layer adjustment} $route_layer_adjustments {
 # an edge short of tracks, or whose summary can't be read, is kept beside
 # the stage for a look and fails it.
 tee -variable route_messages [list global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/6_1_congestion.rpt -verbose]
-set channel [open $::env(REPORTS_DIR)/6_1_congestion.rpt]
+# No report is written where the route ends with nothing over the reserve,
+# which the router's final summary must then show.
 set over_reserve 0
-set sources {}
-foreach line [split [read $channel] \n] {
-  regexp {^\s*srcs:(.*)$} $line -> sources
-  if {[regexp {congestion:(\d+)} $line -> excess]} {
-    incr over_reserve $excess
-    puts "global route: $excess tracks over the reserve on {$sources}"
+set report $::env(REPORTS_DIR)/6_1_congestion.rpt
+if {[file exists $report]} {
+  set channel [open $report]
+  set sources {}
+  foreach line [split [read $channel] \n] {
+    regexp {^\s*srcs:(.*)$} $line -> sources
+    if {[regexp {congestion:(\d+)} $line -> excess]} {
+      incr over_reserve $excess
+      puts "global route: $excess tracks over the reserve on {$sources}"
+    }
   }
+  close $channel
+} else {
+  puts "global route: no congestion report"
 }
-close $channel
 set short [route_capacity_verdict $route_messages $over_reserve]
 if {$short > 0} {
   write_db $::env(RESULTS_DIR)/6_1_global_route_overflow.odb
