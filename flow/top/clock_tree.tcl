@@ -167,6 +167,59 @@ foreach name {swp_clk xbar_clk apb_clk} {
     -buffer_name clkbuf_port_$name -net_name clknet_port_$name
 }
 
+# fast trees
+# The buffers and inverters from the clock mux down to the registers, the
+# mux and the port buffer keep their sites and take the same cell in the
+# faster threshold.
+proc tree_cells {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    lappend cells $inst
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend cells {*}[tree_cells [$output getNet]]
+      }
+    }
+  }
+  return $cells
+}
+set fast_tree_gain {}
+foreach port $fast_tree_clocks {
+  estimate_parasitics -placement
+  lassign [arrival_spread [register_clock_pins $port]] count low slow_mean high
+  set root_net [dict get $root_nets $port]
+  set cells [tree_cells $root_net]
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend cells [$iterm getInst]
+    }
+  }
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    lappend cells [$iterm getInst]
+  }
+  set swapped 0
+  foreach inst $cells {
+    set name [[$inst getMaster] getName]
+    if {![regsub {_75t_[A-Z]+$} $name _75t_$fast_tree_vt fast_name]} {
+      error "fast trees: [$inst getName] is a $name"
+    }
+    set master [$db findMaster $fast_name]
+    if {$master eq "NULL"} {
+      error "fast trees: no $fast_name"
+    }
+    $inst swapMaster $master
+    incr swapped
+  }
+  estimate_parasitics -placement
+  lassign [arrival_spread [register_clock_pins $port]] count low fast_mean high
+  dict set fast_tree_gain $port [expr {$slow_mean - $fast_mean}]
+  puts [format "fast trees: %s, %d cells in %s, registers %.1f ps, %.1f ps before" \
+    $port $swapped $fast_tree_vt $fast_mean $slow_mean]
+}
+
 report_clock_tree {swp_clk xbar_clk apb_clk} $lane_latency
 
 # lane scan clocks
@@ -312,8 +365,73 @@ dict for {port root_net} $root_nets {
 }
 set mux_x [expr {$mux_x / [dict size $root_nets]}]
 set mux_y [expr {$mux_y / [dict size $root_nets]}]
+set fast_tree_pins {}
+foreach port $fast_tree_clocks {
+  dict set fast_tree_pins $port [register_clock_pins $port]
+}
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 0 [get_ports {lane_clk_* swp_clk xbar_clk apb_clk}]
+
+# fast trees in shift mode
+# A faster tree would also clock its registers earlier in shift mode, apart
+# from the other top registers on the scan chains and at the ports. Its mux
+# takes scan_clk through delay buffers of its own, to the count that comes
+# nearest to the time that the tree gained, so that shift mode stays as
+# with the slower tree.
+foreach port $fast_tree_clocks {
+  set mux {}
+  foreach iterm [[dict get $root_nets $port] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set mux [$iterm getInst]
+    }
+  }
+  set mux_pins {}
+  foreach iterm $scan_mode_pins {
+    if {[[$iterm getInst] getId] == [$mux getId]} {
+      lappend mux_pins $iterm
+    }
+  }
+  set pins [dict get $fast_tree_pins $port]
+  set gain [dict get $fast_tree_gain $port]
+  estimate_parasitics -placement
+  lassign [arrival_spread $pins] count low start high
+  set target [expr {$start + $gain}]
+  set chain [list $scan_net]
+  set tree_mean $start
+  while {$tree_mean < $target} {
+    if {[llength $chain] > $scan_delay_limit} {
+      error [format "fast trees: %s registers %.1f ps in shift mode against %.1f ps" $port $tree_mean $target]
+    }
+    set before $tree_mean
+    set n [expr {[llength $chain] - 1}]
+    lappend chain [branch_buffer clkbuf_scan_fast_${port}_$n $cts_delay_buffer \
+      [expr {[[$mux getBBox] xMin] + ($n % 4) * $dbu}] [[$mux getBBox] yMin] [lindex $chain end] $mux_pins]
+    estimate_parasitics -placement
+    lassign [arrival_spread $pins] count low tree_mean high
+    if {$tree_mean - $target > $target - $before} {
+      set last [$block findInst clkbuf_scan_fast_${port}_$n]
+      foreach load $mux_pins {
+        $load disconnect
+        $load connect [lindex $chain end-1]
+      }
+      set last_net [lindex $chain end]
+      odb::dbInst_destroy $last
+      odb::dbNet_destroy $last_net
+      set chain [lrange $chain 0 end-1]
+      estimate_parasitics -placement
+      lassign [arrival_spread $pins] count low tree_mean high
+      break
+    }
+  }
+  # the chain's first buffer now stands for the mux pins
+  if {[llength $chain] > 1} {
+    set first [$block findInst clkbuf_scan_fast_${port}_0]
+    set scan_mode_pins [lmap iterm $scan_mode_pins {expr {$iterm in $mux_pins ? [continue] : $iterm}}]
+    lappend scan_mode_pins [$first findITerm A]
+  }
+  puts [format "fast trees: %s registers %.1f ps in shift mode, %.1f ps before, %.1f ps gained, %d delay buffers" \
+    $port $tree_mean $start $gain [expr {[llength $chain] - 1}]]
+}
 proc top_scan_arrival {} {
   estimate_parasitics -placement
   lassign [arrival_spread [register_clock_pins scan_branch]] count low mean high

@@ -36,6 +36,11 @@ set clock_port_names {swp_clk xbar_clk apb_clk scan_clk}
 set cts_buffers {BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
 set cts_root_buffer BUFx16f_ASAP7_75t_R
 set cts_max_skew 50
+# The xbar_clk tree, its clock mux and its port buffer are swapped to SLVT
+# once built. In RVT the mux took 64 ps and six buffer levels the rest of
+# 386 ps at SS, against the plan's 350 ps (top R17).
+set fast_tree_clocks {xbar_clk}
+set fast_tree_vt SL
 
 # The SRAM clock gates hang on a branch of their own, built from the clock
 # root after the main tree. The macros need 50 ps of hold at every corner
@@ -47,6 +52,8 @@ set sram_clock_margin 10
 # this many ps of the lanes' registers' after the tree (SS, estimated); one
 # delay buffer is about 22 ps there
 set scan_align_margin 12
+# at most this many delay buffers on a fast tree's scan_clk input
+set scan_delay_limit 12
 set cts_delay_buffer BUFx4f_ASAP7_75t_R
 
 # repair after the tree
