@@ -11,8 +11,8 @@ terms, which gave R15 to R19. R20 to R24 were found by reading the reports
 of the first full pass through layout and sign-off (lane R3, top R5), and
 R25 to R29 by a review of the second top floorplan before it was built.
 R34 to R36 were found by reading the reports of top R11's sign-off and of
-the runs that followed, and R37 by reading top R16's clock tree log against
-its flat timing.
+the runs that followed, R37 by reading top R16's clock tree log against
+its flat timing, and R38 by reading the hold repair of top R18 and R19.
 Each fix below is part of the Specification and the Interface, or of the
 constraints and layout scripts where it names them.
 
@@ -424,3 +424,19 @@ constraints and layout scripts where it names them.
        allowance for the lag that is left.
      - flat timing on top R17 (shift mode met at SS, TT and FF, +7.6 ps at
        FF); top sign-off slack
+   * - R38
+     - The three top trees share ``scan_clk`` in shift mode, where the
+       xbar registers share scan chains and port budgets with the swp_clk
+       registers. Making the xbar_clk tree faster for its 350 ps budget
+       (SLVT, 367.5 to 244.6 ps at SS) also clocked the xbar registers
+       about 120 ps earlier in shift mode. Hold buffers on top R18 rose to
+       6.7% of the cell area, and on top R19, with each mux's own delay
+       chain aligned at SS, to 9.8%, since 14 RVT delay buffers and the
+       trees part again at FF.
+     - medium
+     - After the swap the xbar mux takes ``scan_clk`` through delay buffers
+       of its own worth the time that the tree gained (5 buffers for 122.9
+       ps), ahead of the common chain of R37, so that shift mode is as
+       with the RVT tree.
+     - top R20 (xbar_clk 258.4 ps, hold buffers 4.42%, flat timing met in
+       both modes at SS, TT and FF)

@@ -115,10 +115,13 @@ since the kit has no layout for them.
 
 These are the views of release 1.0. Top R17, built after the release from
 the flow of commit 0316f9d, changes only the top's shift-mode clocks (see
-Clocks) and what timing repair made of them. ``make views`` on lane R7 and
-top R17 made its views too, and each resolved SDC of the top again gave the
-same slack in the plain timer: func setup 42.278 ps and hold 36.167 ps,
-shift 213.162 and 39.613 ps.
+Clocks) and what timing repair made of them. Top R20 (flow at commit
+c9f3946) builds the xbar_clk tree in SLVT. ``make views`` on lane R7 and top
+R20 made the current views in 810 s, with the lane's shift-mode timing
+models among them (``sce_lane_shift_<corner>.lib``), and each resolved SDC
+gave the same slack in the plain timer as in the session that wrote it:
+lane as above, top func setup 69.851 ps and hold 25.643 ps, top shift
+336.154 and 25.643 ps.
 
 The project's constraints take their reference pins and the hold budget of
 ``wp_hit`` from the mean clock arrival, which the sign-off helper measures at
@@ -222,7 +225,7 @@ mode.
 Insertion is the arrival at the registers from the clock port, at SS unless
 another corner is named. Lane figures are from the whole sign-off run on lane
 R7, derates included. Top figures are from the target scripts on the final
-database of top R16, with wires estimated from placement and no derates; the
+database of top R20, with wires estimated from placement and no derates; the
 top's sign-off run judges its clocks by its own bars.
 
 .. list-table::
@@ -250,21 +253,22 @@ top's sign-off run judges its clocks by its own bars.
      - 595 ps through both levels (345 ps to the lane pins, at most 250 ps
        inside a lane), 100 ps skew over both levels
      - mean 183.5 ps at SS, 130.9 ps at TT and 102.4 ps at FF inside a lane
-       from its pin (lane R7). Mean 566.7 ps at the top's registers and 551.1
-       ps over both levels (top R16)
-     - 34.9 ps over both levels, 7.4 ps at the top's registers (top R16)
+       from its pin (lane R7). Mean 569.2 ps at the top's registers and 553.5
+       ps over both levels (top R20)
+     - 34.6 ps over both levels, 7.1 ps at the top's registers (top R20)
    * - ``xbar_clk``
      - ``xbar_clk``, through the top's tree
      - ``scan_clk``, through the same multiplexer and tree
      - 350 ps, 80 ps skew
-     - 384.4 ps, over the 350 ps budget (top R16; listed in the open items)
-     - 3.7 ps (top R16)
+     - 258.4 ps with an SLVT tree, clock mux and port buffer (top R20;
+       384.4 ps in RVT on R16)
+     - 5.2 ps (top R20)
    * - ``apb_clk``
      - ``apb_clk``, through the top's tree
      - ``scan_clk``, through the same multiplexer and tree
      - none
-     - 276.3 ps (top R16)
-     - 5.5 ps (top R16)
+     - 276.5 ps (top R20)
+     - 5.3 ps (top R20)
    * - lane ``scan_clk`` pins
      - held low
      - ``scan_clk``, on a branch of its own that timing repair leaves alone
@@ -272,10 +276,12 @@ top's sign-off run judges its clocks by its own bars.
      - pins at 283.5 to 284.3 ps against a target of 219.1 ps after the tree
        (top R16, flow's estimate): the branch adds no delay, and the pins
        lie 64.8 ps later than the target, so on R16 the lanes' registers
-       clock 49.6 ps after the top's in shift mode. On R17 two delay
+       clock 49.6 ps after the top's in shift mode. From R17 on, delay
        buffers at the test input of the top's clock muxes put the top's
-       registers at 557.2 ps against the lanes' 563.8 ps (design review
-       R37)
+       registers at the lanes' (R20: 556.5 ps against 564.0 ps, two
+       buffers, design review R37). On R20 the xbar mux takes five more of
+       its own, worth the time that the SLVT tree gained, so that its
+       registers clock in shift mode as with the RVT tree
      - 0.8 ps between the eight pins (same run)
 
 In shift mode only the arrival at the lane ``scan_clk`` pins has been
@@ -714,10 +720,10 @@ pins and each lane 0.6% inside it.
      - whole sign-off run on lane R7
    * - top
      - 2.4% from the bumps to the lane supply pins
-     - 1.76% on VDD, 1.89% on VSS (12.3 and 13.2 mV)
-     - sign-off run on top R16, at its power on the workload at TT
+     - 1.75% on VDD, 1.72% on VSS (12.3 and 12.1 mV)
+     - sign-off run on top R20, at its power on the workload at TT
 
-The two levels' drops add to at most 2.11%, within the 3% of each rail.
+The two levels' drops add to at most 1.97%, within the 3% of each rail.
 
 Hold buffers
 ------------
@@ -737,9 +743,9 @@ top.
      - 1,371
      - final database of lane R7
    * - top
-     - 5.57%
-     - 2,873
-     - final database of top R16
+     - 4.42%
+     - 2,264
+     - final database of top R20
 
 Both figures are from the target scripts on the final databases. Lane R6
 held 2,436 more cells on the tap inputs, for shift mode alone, and missed

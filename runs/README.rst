@@ -475,10 +475,40 @@ global-route trials of :doc:`route_top_channel`.
      - 36,296
      - 4.33%
      - :doc:`route_top_outline`
+   * - top R18
+     - xbar_clk tree in SLVT; stopped during global route and continued
+     - flow -1.6 / -1.6 (xbar_clk)
+     - flow met
+     - 1 track over the reserve, none short
+     - 100,645 router markers after the ECO
+     - 4,546
+     - 39,563
+     - 6.7% (flow)
+     - :doc:`route_top_outline`
+   * - top R19
+     - as R18, each clock mux with its own shift-mode delay chain
+     - flow +54.1 / 0
+     - flow met
+     - 5 tracks over the reserve, none short
+     - 6,000 router markers
+     - 4,392
+     - 38,095
+     - 9.8% (flow)
+     - :doc:`route_top_outline`
+   * - top R20
+     - as R18, the xbar mux's shift-mode delay worth the tree's gain
+     - sign-off +65.6 / 0
+     - sign-off +5.7 (FF)
+     - none over the reserve
+     - 5,604 router markers; sign-off routing 5,811, lvs 220 shorts, drc 8 rules
+     - 4,138
+     - 34,476
+     - 4.42%
+     - :doc:`route_top_outline`
 
-Top R17 is the current top, on floorplan F2g: the outline of the die-area
+Top R20 is the current top, on floorplan F2g: the outline of the die-area
 goal (454.032 x 169.56 um, 76,986 um\ :sup:`2`, 51.9% top utilization).
-Release 1.0 was cut on R16, the top before it.
+Release 1.0 was cut on R16.
 Top R5's flat timing reads the flow's own extraction
 of the top, with the shorted wires as they are, and the lane's sign-off
 extraction, so its slack figures are not sign-off figures.

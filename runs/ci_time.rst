@@ -69,3 +69,11 @@ A CI run in a clean clone of commit 3f34e8b, which carries the top's
 shift-mode clock alignment, with an empty HOME passed in 19.7 minutes
 (1,184 s), beside one single-threaded timing audit of the release run,
 with the top's early check ending last (sdc 31 of 31 at 1,174 s).
+
+A CI run in a clean clone of commit c9f3946, which builds the xbar_clk tree
+in SLVT, with an empty HOME passed in 35.1 minutes (2,106 s). Two whole
+sign-off runs of the top, the target scripts and the hand-off views ran
+beside it and kept the machine over its 15 cores (load 18 to 20). The top's
+early check again ended last (sdc 31 of 31 at 2,093 s against 1,174 s on
+the lightly loaded run of 3f34e8b), so the time follows the load and not
+the commit.

@@ -368,3 +368,71 @@ at SS, TT and FF:
 
 The timing audits and the function checks have not been run on R17. The
 function checks read the RTL and bench alone, which R17 leaves as they are.
+
+Top R18 to R20: the xbar_clk tree
+---------------------------------
+
+On R17 the target scripts give xbar_clk 386.1 ps at SS against the plan's
+350 ps. The tree stage's own estimate is 367.5 ps: the RVT clock mux, six
+levels of RVT buffers and the port buffer. Three runs change only the clock
+tree stage and start from R17's placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - R18
+     - xbar_clk's buffers, clock mux and port buffer take the SLVT cell of
+       the same size after the tree is built (25 cells); the top's three
+       muxes keep one delay chain on their ``scan_clk`` input
+     - xbar_clk 244.6 ps after the tree stage; in shift mode the xbar
+       registers clock about 250 ps before the swp_clk registers, and hold
+       repair pads the ports and chains between them: 3,309 hold buffers
+       at global route (6.1%), 3,748 in the final database (6.7%), flow
+       final setup -1.6 ps on xbar_clk; the ECO's router left 100,645
+       markers; not used
+   * - R19
+     - as R18, and each mux gets a delay chain of its own that brings its
+       registers nearest the lanes' registers in shift mode at SS (14
+       buffers on xbar_clk, 14 on apb_clk, none on swp_clk)
+     - the trees meet at SS but part again at FF, where a chain of 14 RVT
+       buffers and the trees scale differently: 5,384 hold buffers (9.8%),
+       3,079 of them on scan chains and 1,505 on register inputs against
+       R17's 729 and 186; 6,000 router markers; not used
+   * - R20
+     - as R18, and the xbar mux alone takes ``scan_clk`` through delay
+       buffers worth the time that the swap gained (122.9 ps, 5 buffers),
+       ahead of the common chain, so that shift mode stays as on R17
+     - xbar_clk 244.6 ps after the tree stage; the xbar registers at
+       370.4 ps in shift mode (255.9 ps without the chain) and the top's
+       registers at 556.5 ps against the lanes' 564.0 ps after the common
+       chain of two; global route with no edge over the reserve; flow
+       final setup +97.2 ps (swp_clk) and +64.7 ps (xbar_clk) at SS, hold
+       met at SS, TT and FF; 2,264 hold buffers (4.4%), 34,476 cells and
+       5,604 router markers, against R17's 2,202, 36,296 and 5,925
+
+R18's layout run was stopped during its global route stage, which ran to
+its end, and was then continued from that database to the end.
+
+The target scripts on R20 (flow at commit c9f3946) give xbar_clk 258.4 ps
+mean with 5.2 ps skew, against 350 and 80 ps, so the insertion is met. The
+other figures stay near R17's: utilization 51.9%, hold buffers 4.42% of the
+cell area (2,264), SLVT 13.81%, 34,476 cells with taps, swp_clk 553.5 ps
+mean with 34.6 ps skew over both levels, lane_clk 277.5 ps over both
+levels, apb_clk 276.5 ps. Flat timing of lane R7 and top R20 with
+sign-off's parasitics meets both modes at SS, TT and FF:
+
+.. code-block:: text
+
+   flat timing, func mode, slow corner:   swp_clk setup +47.7, hold +25.0; xbar_clk +52.9, +33.3
+   flat timing, func mode, fast corner:   swp_clk hold +6.0; xbar_clk +13.6; apb_clk +14.6; lane_clk +8.7
+   flat timing, shift mode, slow corner:  scan_clk hold +17.5
+   flat timing, shift mode, typical:      scan_clk hold +11.3
+   flat timing, shift mode, fast corner:  scan_clk hold +5.9
+
+The project's own checks pass on lane R7 and top R20: the scan shift
+simulation of both levels (20 chains at the top, 0 errors), the four-state
+reset check, the floorplan check of both scan-stitched placements, the
+lane's pin buffers and the top's 12,360 cluster nets.

@@ -12,7 +12,7 @@ design is built in ASAP7 for 850 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 ![Routed top level](runs/images/sce_top_routed.png)
 
-The picture shows the routed top R17 (454.0 x 169.6 um): the eight lanes in
+The picture shows the routed top R20 (454.0 x 169.6 um): the eight lanes in
 two rows under the supply straps, the spine between them and the compressor
 block with its 22 SRAMs at the east end. The design is **not signed off**.
 
@@ -32,40 +32,43 @@ hours 25 minutes and ended with status 1, from the top's verdict and two
 target misses (xbar_clk insertion, and flat shift-mode hold at FF on R16).
 
 After the release, top R17 (flow at commit 0316f9d) delays the top's
-registers to the lanes' in shift mode (design review R37), and flat timing
-of both levels then meets setup and hold in both modes at SS, TT and FF.
-Its sign-off without the function checks and the timing audits passes
-slack, power, drop, placement, size, structure, grid, equivalence, RTL,
-crossings, macros and gate-level simulation; routing, DRC and LVS stay open
-as on R16. The timing audits (clocks, sdc, constrained and exceptions) have
-not run on R17. Every open item stands in `signoff/pending` with its figure
+registers to the lanes' in shift mode (design review R37), and top R20
+(flow at commit c9f3946) builds the xbar_clk tree in SLVT, which meets its
+350 ps budget (258.4 ps), with the xbar clock mux taking `scan_clk` through
+delay buffers worth the time gained, so that shift mode stays as on R17
+(design review R38). Flat timing of both levels meets setup and hold in
+both modes at SS, TT and FF. In the top's whole sign-off run on R20 the
+function, layout, power, drop and slack checks pass; routing, DRC and LVS
+stay open in the register files' pin channels, and parasitics and
+electrical as `tool:` rows. Every open item stands in `signoff/pending` with its figure
 and cause. The RTL is frozen at commit b28cbda (`runs/rtl_freeze.rst`). The
 bench's run `reset_window` fails on it and is kept as a listed miss: a lane
 read cut by a lane reset in its last three `apb_clk` cycles returns its
 later bytes as zero (`tb/README.rst`). The figures below come from lane R7
-(flow at commit 3e8daf3, rebuilt unchanged by the release run) and top R17
-(flow at commit 0316f9d) unless the run column says otherwise. The hand-off
-views of release 1.0 are R16's; `doc/integration.rst` gives their figures.
+(flow at commit 3e8daf3, rebuilt unchanged by the release run and again
+at commit 96dd572) and top R20 (flow at commit c9f3946) unless the run
+column says otherwise. The hand-off views of release 1.0 are R16's;
+`doc/integration.rst` gives their figures and those of R20's views.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | lane sign-off, both modes | SIGNOFF PASS | **SIGNOFF PASS** (28 checks passed), and SIGNOFF PASS with `--release` | release 1.0 (lane R7 rebuilt), commit aa0e617, `runs/release.rst` |
-| top sign-off, both modes | SIGNOFF PASS | not signed off: routing (6,195 markers), DRC (7 rules) and LVS (245 shorts) open in the register files' pin channels; parasitics and electrical as `tool:` rows (see below); the timing audits not run on R17. Release 1.0 (R16): SIGNOFF FAIL, all failures open items but the record check, see `runs/release.rst` | top R17, commit 0316f9d, `runs/route_top_outline.rst` |
-| die area | at most 7,000 um2 a lane, 77,000 um2 the die | lane 6,985.8 um2; die 76,986 um2 (454.032 x 169.56 um), both from sign-off's placement check | lane R7, top R17 |
-| swp_clk 850 MHz, setup at SS | slack >= 0 | lane +5.5 ps, top +41.4 ps (sign-off, worst of every clock and mode) | lane R7, top R17 |
+| top sign-off, both modes | SIGNOFF PASS | not signed off: routing (5,811 markers), DRC (8 rules) and LVS (220 shorts) open in the register files' pin channels and the spine's east end; parasitics and electrical as `tool:` rows (see below). Release 1.0 (R16): SIGNOFF FAIL, all failures open items but the record check, see `runs/release.rst` | top R20, commit c9f3946, `runs/route_top_outline.rst` |
+| die area | at most 7,000 um2 a lane, 77,000 um2 the die | lane 6,985.8 um2; die 76,986 um2 (454.032 x 169.56 um), both from sign-off's placement check | lane R7, top R20 |
+| swp_clk 850 MHz, setup at SS | slack >= 0 | lane +5.5 ps, top +65.6 ps (sign-off, worst of every clock and mode) | lane R7, top R20 |
 | lane_clk 800 MHz, setup at SS | slack >= 0 | met in the lane's sign-off; lane_clk mean arrival 271.3 ps | lane R7 |
-| xbar_clk 1 GHz, setup at SS | slack >= 0 | met in the top's sign-off (flow's extraction: +27.0 ps) | top R17 |
-| hold at SS, TT, FF, both modes | met | lane +7.6 ps, top +10.8 ps (sign-off, SS, TT and FF); flat timing of both levels meets both modes at all three corners (least hold +7.6 ps at FF in each mode). On R16 flat timing missed shift-mode hold at FF (116 ends, -10.1 ps) | lane R7, top R17, `runs/route_top_outline.rst` |
-| hold buffers | < 8% lane, < 10% top | lane 2.28% (1,371); top 4.33% (2,202), target scripts on the final databases | lane R7, top R17 |
-| SLVT share | <= 25% | lane 0.82%, top 12.35% | lane R7, top R17 |
-| static IR drop | 0.6% lane, 2.4% top | lane 0.22%; top 1.75% on VDD, 1.81% on VSS (sign-off, at the workload's power at TT) | lane R7, top R17 |
-| power at TT, sustained workload | (reported) | lane 3.93 mW (clock 1.27 mW, leakage 0.01 mW); top 100.4 mW with the eight lanes at 3.93 mW each (sign-off's power check), in which the SRAM figures (1.5 mW a register file, 3 mW a capture buffer, and their Liberty energy) are estimates | lane R7, top R17 |
+| xbar_clk 1 GHz, setup at SS | slack >= 0 | met in the top's sign-off (flow's extraction: +64.7 ps) | top R20 |
+| hold at SS, TT, FF, both modes | met | lane +7.6 ps, top +5.7 ps (sign-off, SS, TT and FF); flat timing of both levels meets both modes at all three corners (least hold +6.0 ps in func and +5.9 ps in shift mode, both at FF) | lane R7, top R20, `runs/route_top_outline.rst` |
+| hold buffers | < 8% lane, < 10% top | lane 2.28% (1,371); top 4.42% (2,264), target scripts on the final databases | lane R7, top R20 |
+| SLVT share | <= 25% | lane 0.82%, top 13.81% | lane R7, top R20 |
+| static IR drop | 0.6% lane, 2.4% top | lane 0.22%; top 1.75% on VDD, 1.72% on VSS (sign-off, at the workload's power at TT) | lane R7, top R20 |
+| power at TT, sustained workload | (reported) | lane 3.93 mW (clock 1.27 mW, leakage 0.01 mW); top 100.4 mW with the eight lanes at 3.93 mW each (sign-off's power check), in which the SRAM figures (1.5 mW a register file, 3 mW a capture buffer, and their Liberty energy) are estimates | lane R7, top R20 |
 | cells | about 22,000 a lane, 15,000 top | 18,524 a lane at W = 6 (the nearest accepted W); 13,757 top plus 22 SRAMs (sign-off's size check) | release 1.0, commit aa0e617 |
 | drain of a 12,288-bit snapshot | <= 208 cycles | 206 | bench workload |
-| utilization | 54% lane, 52% top | lane 53.7%, top 51.9%, both at the scan swap | lane R7, top R17 |
-| clock trees at SS | swp_clk 595 ps, 100 ps skew over both levels; lane_clk about 250 ps; xbar_clk 350 ps, 80 ps | swp_clk 552.9 ps mean, 35.1 ps skew over both levels; lane_clk 272.6 ps mean, 16.7 ps skew; **xbar_clk 386.1 ps (missed)**, 3.5 ps skew (target scripts on the final databases, wires estimated from placement, no derates) | lane R7, top R17 |
+| utilization | 54% lane, 52% top | lane 53.7%, top 51.9%, both at the scan swap | lane R7, top R20 |
+| clock trees at SS | swp_clk 595 ps, 100 ps skew over both levels; lane_clk about 250 ps; xbar_clk 350 ps, 80 ps | swp_clk 553.5 ps mean, 34.6 ps skew over both levels; lane_clk 272.6 ps mean, 16.7 ps skew; xbar_clk 258.4 ps, 5.2 ps skew (target scripts on the final databases, wires estimated from placement, no derates) | lane R7, top R20 |
 | outline | about 3:1 | 454.0 x 169.6 um (2.68:1) | top F2 |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | top 99.8% / 98.6%, 29 of 30, 20 of 20; lane 99.0% / 96.9%, 29 of 30, 18 of 20 | bench with 12 runs |
 
@@ -94,7 +97,7 @@ lane's mean arrival given per corner in the constraints (lane R7's 271.3,
 194.3 and 151.4 ps at SS, TT and FF), since the limits give those ports no
 budget. In shift mode the top's budgets on `scan_clk` count from the mean
 arrival over the top's own registers. The clock tree stage delays those
-registers to the lanes' in shift mode (top R17: 557.2 ps against 563.8 ps
+registers to the lanes' in shift mode (top R20: 556.5 ps against 564.0 ps
 at SS), and the top's constraints make the output hold and input setup
 budgets there 18.5 to 19.8 ps harder for the lag that is left (the lag
 measured before that alignment, on top R11), except on `xbar_out`, whose
