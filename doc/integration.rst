@@ -761,7 +761,8 @@ Figures that rest on the items below are estimates, not sign-off figures.
   every corner. Every timing and power figure that involves them is an
   estimate: the top's slack on the match loop and at the SRAM inputs, the
   SRAM share of the top's hold buffers (950 cells on R10), and the top's
-  power (69.3 mW on R16, 51.3 mW of it the macros', with 1.5 mW for each
+  power (100.4 mW on R20 with the eight lanes at 3.93 mW each, 69.3 mW on
+  R16 without them, 51.3 mW of it the macros', with 1.5 mW for each
   register file and 3 mW for each capture buffer) and drop.
 * The top is built and timed with the lane as its abstract (its LEF and
   timing model). The top's slack rests on the model's timing arcs, and the
@@ -791,8 +792,9 @@ The design is not signed off. Sign-off runs at each level with
 Release 1.0 (commit aa0e617) carries lane R7, which gives SIGNOFF PASS, also
 with ``--release``, and top R16. The top's sign-off of R16 passes its
 timing, power, drop and function checks and leaves routing, DRC and LVS
-open in the register files' pin channels; R17's, run without the function
-checks and the timing audits, leaves the same three open. Every open item
+open in the register files' pin channels. The current top, R20, leaves the
+same three open in its whole sign-off run, with parasitics and electrical
+as ``tool:`` rows. Every open item
 stands in ``signoff/pending`` with its best figure and its cause, and the
 measured results of each run are kept in ``runs/`` (run records Release 1.0
 and route_top_outline).

@@ -436,3 +436,34 @@ The project's own checks pass on lane R7 and top R20: the scan shift
 simulation of both levels (20 chains at the top, 0 errors), the four-state
 reset check, the floorplan check of both scan-stitched placements, the
 lane's pin buffers and the top's 12,360 cluster nets.
+
+Sign-off of top R20
+-------------------
+
+Lane R7 and top R17 were first rebuilt from a clean clone of commit
+96dd572 on a new machine, with R17's figures (36,296 cells, 2,202 hold
+buffers, 5,925 router markers after the ECO, 6,195 at sign-off), and the
+lane's whole sign-off run there gave SIGNOFF PASS (28 checks). R20 starts
+from that lane. The top's whole sign-off run on R20 (flow at commit
+c9f3946, sign-off 1.6d, run with ``--record``):
+
+.. code-block:: text
+
+   PASS  placement, size, design, structure, equiv, grid, rtl, crossings,
+         bench, coverage, macros, gatesim, slack (42 of 42), corners, power,
+         ir, mutants
+   OPEN  parasitics   12352 of 51098 loaded nets have no or partial parasitics
+   OPEN  electrical   port_buffers: 12352 ports meet logic with no buffer or pad between
+   OPEN  routing      4 of 39 items passed
+   OPEN  lvs          220 shorts: VDD to VSS to _05113_ to _05116_, net2182 to net2200 to net2485, ...
+   OPEN  drc          3 of 11 items passed
+
+Setup is +65.6 ps (an output path, func, SS) and hold +5.7 ps (FF). Drop
+is 1.75% on VDD and 1.72% on VSS. The router's checker finds 5,811
+markers: 5,683 in the register files' pin channels, 119 in the spine's
+east end and 9 elsewhere. DRC fails 8 rules on the 157 of 782 windows that
+the deck ran on, 334 of 346 markers in the channels and 12 in the spine's
+east end (one M2.S.6 corner spacing among them, a rule that R17 did not
+break). The parasitics and electrical checks fail as on R16 and R17, on the
+12,352 abutted cluster ports, so both stay ``tool:`` rows on sign-off
+1.6d.
