@@ -77,3 +77,11 @@ beside it and kept the machine over its 15 cores (load 18 to 20). The top's
 early check again ended last (sdc 31 of 31 at 2,093 s against 1,174 s on
 the lightly loaded run of 3f34e8b), so the time follows the load and not
 the commit.
+
+A second CI run, in a clean clone of commit f7eb12c with an empty HOME,
+passed in 29.8 minutes (1,787 s) beside three single-threaded timing
+audits (load 3). The top's early check ended last again, with sdc 31 of 31
+at 1,775 s against 1,174 s on commit 3f34e8b, and the lane's early check
+took 709 s. This machine was replaced since the run of 3f34e8b, and the
+early checks, which run one timer process each, take about half as long
+again on it; the 20-minute aim is not met here.
