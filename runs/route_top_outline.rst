@@ -443,8 +443,20 @@ Sign-off of top R20
 Lane R7 and top R17 were first rebuilt from a clean clone of commit
 96dd572 on a new machine, with R17's figures (36,296 cells, 2,202 hold
 buffers, 5,925 router markers after the ECO, 6,195 at sign-off), and the
-lane's whole sign-off run there gave SIGNOFF PASS (28 checks). R20 starts
-from that lane. The top's whole sign-off run on R20 (flow at commit
+lane's whole sign-off run there gave SIGNOFF PASS (28 checks). The top's
+whole sign-off run on that R17 (run with ``--record`` in that clone) gave
+SIGNOFF OPEN: 24 checks pass, the four timing audits among them (clocks 16
+of 16, exceptions 3 of 3, constrained 19 of 19, sdc 31 of 31, in 12,146 s
+on a loaded machine), and only routing, DRC, LVS, parasitics and
+electrical fail, each under its pending row:
+
+.. code-block:: text
+
+   SIGNOFF OPEN sce_top (not signed off): 24 passed; open: routing, drc, lvs, parasitics, electrical
+   figures: power_mw=100.44 setup_slack_ns=0.041382 hold_slack_ns=0.010763 timed_endpoints=33208
+            exceptions=22 excepted_endpoints=1272 max_delays_ns=9.7948
+
+R20 starts from the same lane. The top's whole sign-off run on R20 (flow at commit
 c9f3946, sign-off 1.6d, run with ``--record``):
 
 .. code-block:: text
