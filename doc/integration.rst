@@ -792,9 +792,9 @@ The design is not signed off. Sign-off runs at each level with
 Release 1.0 (commit aa0e617) carries lane R7, which gives SIGNOFF PASS, also
 with ``--release``, and top R16. The top's sign-off of R16 passes its
 timing, power, drop and function checks and leaves routing, DRC and LVS
-open in the register files' pin channels. The current top, R20, leaves the
-same three open in its whole sign-off run, with parasitics and electrical
-as ``tool:`` rows. Every open item
+open in the register files' pin channels. The current top, R20, gives SIGNOFF OPEN
+in its whole sign-off run: the same three stay open, with parasitics and
+electrical as ``tool:`` rows, and every other check passes. Every open item
 stands in ``signoff/pending`` with its best figure and its cause, and the
 measured results of each run are kept in ``runs/`` (run records Release 1.0
 and route_top_outline).

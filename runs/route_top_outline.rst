@@ -463,12 +463,16 @@ c9f3946, sign-off 1.6d, run with ``--record``):
 
    PASS  placement, size, design, structure, equiv, grid, rtl, crossings,
          bench, coverage, macros, gatesim, slack (42 of 42), corners, power,
-         ir, mutants
+         ir, mutants, exceptions (3 of 3), clocks (16 of 16), constrained
+         (19 of 19), sdc (31 of 31, 13,165 s), levels, goals
    OPEN  parasitics   12352 of 51098 loaded nets have no or partial parasitics
    OPEN  electrical   port_buffers: 12352 ports meet logic with no buffer or pad between
    OPEN  routing      4 of 39 items passed
    OPEN  lvs          220 shorts: VDD to VSS to _05113_ to _05116_, net2182 to net2200 to net2485, ...
    OPEN  drc          3 of 11 items passed
+   figures: power_mw=100.42 setup_slack_ns=0.065623 hold_slack_ns=0.005655 cell_area_um2=4138.1
+            timed_endpoints=33208 exceptions=22 excepted_endpoints=1272 max_delays_ns=9.7948
+   SIGNOFF OPEN sce_top (not signed off): 24 passed; open: routing, drc, lvs, parasitics, electrical
 
 Setup is +65.6 ps (an output path, func, SS) and hold +5.7 ps (FF). Drop
 is 1.75% on VDD and 1.72% on VSS. The router's checker finds 5,811
@@ -478,4 +482,5 @@ the deck ran on, 334 of 346 markers in the channels and 12 in the spine's
 east end (one M2.S.6 corner spacing among them, a rule that R17 did not
 break). The parasitics and electrical checks fail as on R16 and R17, on the
 12,352 abutted cluster ports, so both stay ``tool:`` rows on sign-off
-1.6d.
+1.6d. Every failing check stands under its pending row, so the verdict is
+SIGNOFF OPEN, and the run's figures are recorded in ``runs/signoff.csv``.

@@ -37,10 +37,10 @@ registers to the lanes' in shift mode (design review R37), and top R20
 350 ps budget (258.4 ps), with the xbar clock mux taking `scan_clk` through
 delay buffers worth the time gained, so that shift mode stays as on R17
 (design review R38). Flat timing of both levels meets setup and hold in
-both modes at SS, TT and FF. In the top's whole sign-off run on R20 the
-function, layout, power, drop and slack checks pass; routing, DRC and LVS
-stay open in the register files' pin channels, and parasitics and
-electrical as `tool:` rows. Every open item stands in `signoff/pending` with its figure
+both modes at SS, TT and FF. The top's whole sign-off run on R20 gives
+SIGNOFF OPEN: 24 checks pass, the timing audits among them, and only
+routing, DRC and LVS, open in the register files' pin channels, and
+parasitics and electrical, open as `tool:` rows, fail. Every open item stands in `signoff/pending` with its figure
 and cause. The RTL is frozen at commit b28cbda (`runs/rtl_freeze.rst`). The
 bench's run `reset_window` fails on it and is kept as a listed miss: a lane
 read cut by a lane reset in its last three `apb_clk` cycles returns its
@@ -55,7 +55,7 @@ column says otherwise. The hand-off views of release 1.0 are R16's;
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | lane sign-off, both modes | SIGNOFF PASS | **SIGNOFF PASS** (28 checks passed), and SIGNOFF PASS with `--release` | release 1.0 (lane R7 rebuilt), commit aa0e617, `runs/release.rst` |
-| top sign-off, both modes | SIGNOFF PASS | not signed off: routing (5,811 markers), DRC (8 rules) and LVS (220 shorts) open in the register files' pin channels and the spine's east end; parasitics and electrical as `tool:` rows (see below). Release 1.0 (R16): SIGNOFF FAIL, all failures open items but the record check, see `runs/release.rst` | top R20, commit c9f3946, `runs/route_top_outline.rst` |
+| top sign-off, both modes | SIGNOFF PASS | SIGNOFF OPEN (24 checks passed), not signed off: routing (5,811 markers), DRC (8 rules) and LVS (220 shorts) open in the register files' pin channels and the spine's east end; parasitics and electrical as `tool:` rows (see below). Release 1.0 (R16): SIGNOFF FAIL, all failures open items but the record check, see `runs/release.rst` | top R20, commit c9f3946, `runs/route_top_outline.rst` |
 | die area | at most 7,000 um2 a lane, 77,000 um2 the die | lane 6,985.8 um2; die 76,986 um2 (454.032 x 169.56 um), both from sign-off's placement check | lane R7, top R20 |
 | swp_clk 850 MHz, setup at SS | slack >= 0 | lane +5.5 ps, top +65.6 ps (sign-off, worst of every clock and mode) | lane R7, top R20 |
 | lane_clk 800 MHz, setup at SS | slack >= 0 | met in the lane's sign-off; lane_clk mean arrival 271.3 ps | lane R7 |
