@@ -9,7 +9,7 @@ FOUR_STATE := python3 scripts/four_state.py
 CHECKS := $(BUILD)/checks
 CASES := tests/cases
 
-.PHONY: scan-shift scan-shift-lane scan-shift-top test-scan-shift four-state test-four-state own-checks test-own-checks \
+.PHONY: scan-shift scan-shift-lane scan-shift-top test-scan-shift four-state test-four-state own-checks test-own-checks check-pin-access \
 	check-pin-buffers test-check-pin-buffers check-cluster-nets test-check-cluster-nets
 
 scan-shift-lane: $(LANE)/$(SCAN_STAGE).v $(LANE)/scan_chains.txt
@@ -67,7 +67,12 @@ test-check-cluster-nets: scripts/check_cluster_nets.py
 		echo "check_cluster_nets passed a buffer between a port and its lane pin"; exit 1; fi
 	@echo "check_cluster_nets: bad case refused as expected"
 
-own-checks: scan-shift four-state check-floorplan check-pin-buffers check-cluster-nets
+# every routed register-file pin reached on M4 from the channel, with no
+# via on the pin and no pad into the macro (top R20's database fails it)
+check-pin-access: $(TOP)/6_final.odb scripts/check_pin_access.tcl
+	env FLOW_DIR=$(CURDIR)/flow LEVEL=top DATABASE=$(TOP)/6_final.odb $(LAYOUT_TOOL) -exit scripts/check_pin_access.tcl
+
+own-checks: scan-shift four-state check-floorplan check-pin-buffers check-cluster-nets check-pin-access
 
 test-own-checks: test-scan-shift test-four-state test-targets test-check-pin-buffers test-check-cluster-nets
 
