@@ -43,3 +43,13 @@ proc route_capacity_verdict {messages over_reserve} {
   }
   return 0
 }
+
+# limits_only_repairs
+# By default laypnr's repairs also buffer nets into or over hardened blocks
+# and macros against what switching neighbours might do to their edges
+# (RSZ-9972), which no limit of the specification asks for. With the noise
+# cures off, repairs buffer for the Liberty and SDC limits alone. The
+# setting is kept in the database, so later stages keep it.
+proc limits_only_repairs {} {
+  set_signoff_parts -noise_cures 0
+}
