@@ -49,6 +49,12 @@ if {$short > 0} {
 puts "global route: $over_reserve tracks over the reserve, each edge with free tracks, and none short of tracks"
 
 # repair on routed estimates
+# Repairs buffer for the limits alone, not for nets over the macros and
+# lanes (a hook of the tool folder). On top R21 this stage's repair put
+# 8,016 buffers into 7,519 nets, 7,110 of them nets into or over blocks,
+# and most of the slew buffers in the register files' pair channels came
+# from it (1,012 and 556, against 22 and 15 before the stage).
+limits_only_repairs
 estimate_parasitics -global_routing
 read_modes $scene_corners
 report_worst_slack -max
