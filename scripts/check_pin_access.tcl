@@ -4,9 +4,10 @@
 # spacing, and a minimum-area pad on it reaches into the stripes. Every
 # routed signal pin of a register file must be reached on M4 from the
 # channel. The script reads each pin's net wire, counts the pins that carry
-# a via inside the pin's shape and the M4 pads that reach past the pin into
-# the macro, and fails if either count is not zero, if a register file has
-# no routed pin, or if no register file is found.
+# a V3 or V4 (a via with an M4 pad) inside the pin's shape, and the M4 pads
+# that reach past the pin into the macro, and fails if either count is not
+# zero, if a register file has no routed pin, or if no register file is
+# found. Vias higher up that stand over the pin do not count.
 source $::env(FLOW_DIR)/platform.tcl
 
 read_db $::env(DATABASE)
@@ -73,7 +74,10 @@ foreach inst [$block getInsts] {
       } elseif {$op == $op_point || $op == $op_point_ext} {
         set point [$decoder getPoint]
       } elseif {$op == $op_via || $op == $op_tech_via} {
-        if {[llength $point] && [inside {*}[lrange $point 0 1] $pin_box]} {
+        # only a via with a pad on the pin's layer lands on the pin
+        set cut [expr {$op == $op_via ? [$decoder getVia] : [$decoder getTechVia]}]
+        set pads [list [[$cut getBottomLayer] getName] [[$cut getTopLayer] getName]]
+        if {"M4" in $pads && [llength $point] && [inside {*}[lrange $point 0 1] $pin_box]} {
           set via 1
         }
       } elseif {$op == $op_rect && $layer eq "M4" && [llength $point]} {
