@@ -77,6 +77,22 @@ foreach port [get_ports -quiet $eco_output_ports] {
 }
 puts "port hold cells: $removed_count removed"
 
+# scan_en's limits
+# scan_en is under case analysis in both modes, so the timer takes its
+# nets for constant and gives them no slew, and repair leaves them as they
+# are, while sign-off holds them to Liberty's limits (top R24: 27 scan-enable
+# pins in the capture block at up to 0.34 ns against 0.32 ns at SS). The
+# case analysis is lifted in every scene for a repair of the limits, and
+# the constraints are then read again.
+foreach corner $scene_corners {
+  foreach mode [dict keys [mode_files]] {
+    set_mode ${mode}_$corner
+    unset_case_analysis [get_ports scan_en]
+  }
+}
+repair_design
+read_modes $scene_corners
+
 # setup, then hold, on the extracted routes
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
