@@ -104,7 +104,13 @@ set compressor_x [expr {4 * $lane_width}]
 # a track and each pin's wire can cross the channel.
 set grid 0.048
 set column_bottom [expr {floor(($die_height - 4 * $regfile_height) / 2 / $grid) * $grid}]
-set buffer_bottom [expr {floor(($die_height - 2 * $buffer_height) / 2 / $grid) * $grid}]
+# The two capture buffers stand one M4 track apart. The buffer's M4
+# obstruction covers the whole macro, and its lowest pin lies 48 nm above
+# its bottom edge, so abutted, the upper buffer's pin would stand 48 nm
+# from the lower one's obstruction, inside the 72 nm wide-metal spacing
+# (top R24: 3 router markers on that pin's net).
+set buffer_gap $grid
+set buffer_bottom [expr {floor(($die_height - 2 * $buffer_height - $buffer_gap) / 2 / $grid) * $grid}]
 
 set channel $pair_channel_width
 set east_channel $east_channel_width
@@ -132,7 +138,7 @@ foreach {column orientation lift} {bucket R0 0 history_0 MY 0 history_1 R0 1 his
 }
 foreach name $capture_buffers slot {0 1} {
   place_macro -macro_name $name -orientation MY -exact \
-    -location [list $x [expr {$buffer_bottom + $slot * $buffer_height}]]
+    -location [list $x [expr {$buffer_bottom + $slot * ($buffer_height + $buffer_gap)}]]
 }
 
 # cluster ports
