@@ -14,16 +14,16 @@ sce_lane,synth_cells,18524
 sce_lane,timed_endpoints,22432
 sce_lane,wire_length_um,223878
 sce_top,bench_drain_cycles,206
-sce_top,cell_area_um2,4138.11
+sce_top,cell_area_um2,3362.94
 sce_top,core_area_um2,76985.7
 sce_top,die_area_um2,76985.7
 sce_top,excepted_endpoints,1272
 sce_top,exceptions,22
-sce_top,hold_slack_ns,0.005655
+sce_top,hold_slack_ns,0.013271
 sce_top,max_delays_ns,9.7948
 sce_top,period_ns,1.176
-sce_top,power_mw,100.425
-sce_top,setup_slack_ns,0.065623
+sce_top,power_mw,98.4765
+sce_top,setup_slack_ns,0.06193
 sce_top,synth_cells,13757
 sce_top,timed_endpoints,33208
-sce_top,wire_length_um,510178
+sce_top,wire_length_um,482083
