@@ -12,7 +12,11 @@ of the first full pass through layout and sign-off (lane R3, top R5), and
 R25 to R29 by a review of the second top floorplan before it was built.
 R34 to R36 were found by reading the reports of top R11's sign-off and of
 the runs that followed, R37 by reading top R16's clock tree log against
-its flat timing, and R38 by reading the hold repair of top R18 and R19.
+its flat timing, R38 by reading the hold repair of top R18 and R19, and
+R39 by reading top R20's router markers against the way that each
+register-file pin is reached, R40 by reading top R21's router markers
+against the cells in the register files' pin channels, and R41 by reading
+top R24's last router markers.
 Each fix below is part of the Specification and the Interface, or of the
 constraints and layout scripts where it names them.
 
@@ -440,3 +444,53 @@ constraints and layout scripts where it names them.
        with the RVT tree.
      - top R20 (xbar_clk 258.4 ps, hold buffers 4.42%, flat timing met in
        both modes at SS, TT and FF)
+   * - R39
+     - The router may reach a register-file pin with a V4 on the pin. The
+       abstract puts the M4 pins 24 nm from the macro's own 96 nm M4
+       supply stripes and 76 nm from its M4 obstruction, so the via's M4
+       pad breaks their wide-metal spacing, and a minimum-area pad on it
+       reaches into the stripes, which shorts the pin to the supply. On
+       top R20, 1,420 of the 4,080 routed pins carried a via on the pin,
+       817 of them with such a pad. 4,430 of the 5,811 router markers lay
+       within 0.15 um of these pins, against 475 near the
+       2,660 others.
+     - high
+     - Before detailed routing, each register file gets an M5 blockage over
+       its pin column, from its pin edge to its M4 obstruction, so that
+       the pins are reached on M4 from the channel only (design review
+       R26). ``make check-pin-access`` fails a routed top with a via on a
+       pin or a pad into the macro; it fails on top R20's database.
+     - top R21 (no via on a pin, 399 router markers at sign-off, lvs 116
+       shorts with none between the supplies, drc 74 markers)
+   * - R40
+     - The router's repair at global route buffers nets into or over
+       hardened blocks and macros against what neighbouring wires might do
+       to their edges, which no limit of the specification asks for. On
+       top R21 it put 8,016 buffers into 7,519 nets, 7,110 of them such
+       nets. The pair channels are the only rows between the register-file
+       columns, so the buffers landed there among the macros' registers
+       (the first pair channel's slew buffers rose from 22 to 1,012), and
+       334 of the 399 router markers at sign-off lay in that channel.
+     - high
+     - Repairs buffer for the Liberty and SDC limits alone (a hook of the
+       tool folder, called before the repair at global route). The cures had
+       also buffered ``scan_en``'s nets, which the timer takes for constant
+       under case analysis and repair leaves alone, so the ECO lifts that
+       case analysis in every scene and repairs the limits on the extracted
+       routes.
+     - top R24 (no buffer from the repair at global route, 12 router
+       markers after the ECO, 3 at sign-off, all at the capture buffers'
+       seam; lvs and drc pass) and top R25 (the ECO's repair of
+       ``scan_en``'s nets; sign-off's slew check passes)
+   * - R41
+     - The capture buffer's M4 obstruction covers the whole macro and its
+       lowest pin lies 48 nm above its bottom edge. With the two buffers
+       abutted in their column, the upper buffer's pin stands 48 nm from
+       the lower buffer's obstruction, inside the 72 nm wide-metal
+       spacing, so any wire on it breaks the rule (the 3 router markers of
+       top R24 and R25).
+     - medium
+     - The lower buffer stands one M4 track (48 nm) lower, so that the
+       pin lies 96 nm from the other buffer's obstruction.
+     - top R26 (no router marker at sign-off, drc and lvs pass)
+

@@ -116,12 +116,14 @@ since the kit has no layout for them.
 These are the views of release 1.0. Top R17, built after the release from
 the flow of commit 0316f9d, changes only the top's shift-mode clocks (see
 Clocks) and what timing repair made of them. Top R20 (flow at commit
-c9f3946) builds the xbar_clk tree in SLVT. ``make views`` on lane R7 and top
-R20 made the current views in 810 s, with the lane's shift-mode timing
-models among them (``sce_lane_shift_<corner>.lib``), and each resolved SDC
-gave the same slack in the plain timer as in the session that wrote it:
-lane as above, top func setup 69.851 ps and hold 25.643 ps, top shift
-336.154 and 25.643 ps.
+c9f3946) builds the xbar_clk tree in SLVT, and top R26 (flow at commit
+58eea69) keeps the router's vias off the register files' pins and its
+repairs to the limits, and stands the capture buffers one M4 track apart.
+``make views`` on lane R7 and top R26 made the current views, with the lane's shift-mode timing models among them
+(``sce_lane_shift_<corner>.lib``), and each resolved SDC gave the same
+slack in the plain timer as in the session that wrote it: lane as above,
+top func setup 63.856 ps and hold 36.167 ps, top shift 385.806 and
+41.419 ps.
 
 The project's constraints take their reference pins and the hold budget of
 ``wp_hit`` from the mean clock arrival, which the sign-off helper measures at
@@ -225,7 +227,7 @@ mode.
 Insertion is the arrival at the registers from the clock port, at SS unless
 another corner is named. Lane figures are from the whole sign-off run on lane
 R7, derates included. Top figures are from the target scripts on the final
-database of top R20, with wires estimated from placement and no derates; the
+database of top R26, with wires estimated from placement and no derates; the
 top's sign-off run judges its clocks by its own bars.
 
 .. list-table::
@@ -253,22 +255,22 @@ top's sign-off run judges its clocks by its own bars.
      - 595 ps through both levels (345 ps to the lane pins, at most 250 ps
        inside a lane), 100 ps skew over both levels
      - mean 183.5 ps at SS, 130.9 ps at TT and 102.4 ps at FF inside a lane
-       from its pin (lane R7). Mean 569.2 ps at the top's registers and 553.5
-       ps over both levels (top R20)
-     - 34.6 ps over both levels, 7.1 ps at the top's registers (top R20)
+       from its pin (lane R7). Mean 565.6 ps at the top's registers and 553.7
+       ps over both levels (top R26)
+     - 34.5 ps over both levels, 8.6 ps at the top's registers (top R26)
    * - ``xbar_clk``
      - ``xbar_clk``, through the top's tree
      - ``scan_clk``, through the same multiplexer and tree
      - 350 ps, 80 ps skew
-     - 258.4 ps with an SLVT tree, clock mux and port buffer (top R20;
+     - 271.2 ps with an SLVT tree, clock mux and port buffer (top R26;
        384.4 ps in RVT on R16)
-     - 5.2 ps (top R20)
+     - 2.1 ps (top R26)
    * - ``apb_clk``
      - ``apb_clk``, through the top's tree
      - ``scan_clk``, through the same multiplexer and tree
      - none
-     - 276.5 ps (top R20)
-     - 5.3 ps (top R20)
+     - 272.9 ps (top R26)
+     - 1.8 ps (top R26)
    * - lane ``scan_clk`` pins
      - held low
      - ``scan_clk``, on a branch of its own that timing repair leaves alone
@@ -720,8 +722,8 @@ pins and each lane 0.6% inside it.
      - whole sign-off run on lane R7
    * - top
      - 2.4% from the bumps to the lane supply pins
-     - 1.75% on VDD, 1.72% on VSS (12.3 and 12.1 mV)
-     - sign-off run on top R20, at its power on the workload at TT
+     - 1.74% on VDD, 1.75% on VSS (12.2 and 12.2 mV)
+     - sign-off run on top R26, at its power on the workload at TT
 
 The two levels' drops add to at most 1.97%, within the 3% of each rail.
 
@@ -743,14 +745,16 @@ top.
      - 1,371
      - final database of lane R7
    * - top
-     - 4.42%
-     - 2,264
-     - final database of top R20
+     - 5.10%
+     - 2,136
+     - final database of top R26
 
 Both figures are from the target scripts on the final databases. Lane R6
 held 2,436 more cells on the tap inputs, for shift mode alone, and missed
 with 8.71% (design review R30); top R10 padded ends that met hold and missed
-with 11.98% (design review R32).
+with 11.98% (design review R32). From R24 on, the top's repairs no longer
+buffer nets over the macros and lanes, and the cell area fell by 12% on
+R24 and 19% on R26 (R20: 4.42%, 2,264 hold cells; R24: 6.62%, 3,019).
 
 Estimates
 ---------
@@ -761,7 +765,7 @@ Figures that rest on the items below are estimates, not sign-off figures.
   every corner. Every timing and power figure that involves them is an
   estimate: the top's slack on the match loop and at the SRAM inputs, the
   SRAM share of the top's hold buffers (950 cells on R10), and the top's
-  power (100.4 mW on R20 with the eight lanes at 3.93 mW each, 69.3 mW on
+  power (98.5 mW on R26 with the eight lanes at 3.93 mW each, 69.3 mW on
   R16 without them, 51.3 mW of it the macros', with 1.5 mW for each
   register file and 3 mW for each capture buffer) and drop.
 * The top is built and timed with the lane as its abstract (its LEF and
@@ -792,9 +796,12 @@ The design is not signed off. Sign-off runs at each level with
 Release 1.0 (commit aa0e617) carries lane R7, which gives SIGNOFF PASS, also
 with ``--release``, and top R16. The top's sign-off of R16 passes its
 timing, power, drop and function checks and leaves routing, DRC and LVS
-open in the register files' pin channels. The current top, R20, gives SIGNOFF OPEN
-in its whole sign-off run: the same three stay open, with parasitics and
-electrical as ``tool:`` rows, and every other check passes. Every open item
+open in the register files' pin channels. The current top, R26, passes
+every check of layout and logic, slack, corners, power and drop in
+``--only`` runs, routing, DRC and LVS among them, and leaves only
+parasitics and electrical open as ``tool:`` rows; the timing audits and
+function checks passed in the whole run on R24, whose timing audits had
+not ended when this was committed; the audits last passed on R20. Every open item
 stands in ``signoff/pending`` with its best figure and its cause, and the
 measured results of each run are kept in ``runs/`` (run records Release 1.0
 and route_top_outline).

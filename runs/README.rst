@@ -505,8 +505,69 @@ global-route trials of :doc:`route_top_channel`.
      - 34,476
      - 4.42%
      - :doc:`route_top_outline`
+   * - top R21
+     - as R20, an M5 blockage over each register file's pin column
+     - flow +69.3 / 0 (xbar_clk)
+     - flow +12.4 (FF)
+     - none over the reserve (R20's global route)
+     - 375 router markers; sign-off routing 399, lvs 116 shorts, drc 6 rules (74 markers)
+     - 4,138
+     - 34,468
+     - 4.42%
+     - :doc:`route_top_outline`
+   * - top R22
+     - as R21, the blockage before global routing, markers mended after the ECO
+     - not timed
+     - not timed
+     - 3 tracks over the reserve, none short
+     - 410 router markers after mending
+     - not measured
+     - not measured
+     - not measured
+     - :doc:`route_top_outline`
+   * - top R23
+     - as R21, a third of M6 kept back over the pair channels
+     - flow -71.1 / -1,902.3 at global route (xbar_clk)
+     - flow met
+     - 597 tracks over the reserve, none short
+     - stopped before detailed routing
+     - 4,777 (flow)
+     - 40,621
+     - 4.8% (flow)
+     - :doc:`route_top_outline`
+   * - top R24
+     - as R21, repairs held to the Liberty and SDC limits
+     - flow +104.6 / 0 (xbar_clk)
+     - flow +13.9 (FF)
+     - none over the reserve
+     - 12 router markers; sign-off routing 3, lvs and drc pass; 27 pins over the slew limit
+     - 3,629
+     - 27,216
+     - 6.6% (flow)
+     - :doc:`route_top_outline`
+   * - top R25
+     - as R24, the ECO repairs ``scan_en``'s nets for the slew limit
+     - sign-off +104.7 / 0
+     - sign-off +11.8 (FF)
+     - none over the reserve (R24's global route)
+     - 12 router markers; sign-off routing 3, lvs and drc pass
+     - 3,629
+     - 27,216
+     - 6.62%
+     - :doc:`route_top_outline`
+   * - top R26
+     - as R25, the capture buffers one M4 track apart
+     - sign-off +61.9 / 0
+     - sign-off +13.3 (FF)
+     - 1 track over the reserve, none short
+     - 9 router markers after the ECO, none at sign-off; lvs and drc pass
+     - 3,363
+     - 24,928
+     - 5.10%
+     - :doc:`route_top_outline`
 
-Top R20 is the current top, on floorplan F2g: the outline of the die-area
+Top R26 is the current top, on floorplan F2g with the capture buffers one
+M4 track apart: the outline of the die-area
 goal (454.032 x 169.56 um, 76,986 um\ :sup:`2`, 51.9% top utilization).
 Release 1.0 was cut on R16.
 Top R5's flat timing reads the flow's own extraction

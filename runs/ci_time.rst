@@ -85,3 +85,10 @@ at 1,775 s against 1,174 s on commit 3f34e8b, and the lane's early check
 took 709 s. This machine was replaced since the run of 3f34e8b, and the
 early checks, which run one timer process each, take about half as long
 again on it; the 20-minute aim is not met here.
+
+A CI run in a clean clone of commit a474f72, which keeps the top's repairs
+to the limits, with an empty HOME passed in 33.9 minutes (2,033 s), beside
+a whole sign-off run of the top, two partial ones and two layout runs (load
+about 20). The changes of that commit and the five before it touch only
+the top's stages after placement, the layout hooks and the own checks;
+CI runs none of these but the hooks' own test.

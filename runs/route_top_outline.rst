@@ -484,3 +484,204 @@ break). The parasitics and electrical checks fail as on R16 and R17, on the
 12,352 abutted cluster ports, so both stay ``tool:`` rows on sign-off
 1.6d. Every failing check stands under its pending row, so the verdict is
 SIGNOFF OPEN, and the run's figures are recorded in ``runs/signoff.csv``.
+
+Register-file pin access and pair channels (R21 to R26)
+-------------------------------------------------------
+
+Read against the way that each register-file pin is reached, top R20's
+router markers have one cause. The abstract puts the M4 pins (24 x 24 nm
+at the pin edge) 24 nm from the macro's own 96 nm M4 supply stripes and 76
+nm from its M4 obstruction. The router reached 1,420 of the 4,080 routed
+signal pins with a via on the pin, whose M4 pad breaks the wide-metal
+spacing of both, and padded 817 of them for minimum area into the stripes,
+which shorts the pin to the supply. Of the 5,811 markers of R20's sign-off,
+4,430 lie within 0.15 um of these pins, and 475 near the
+2,660 pins reached on M4 from the channel, which the same abstract allows
+(design review R39).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - R21
+     - the detailed route starts with an M5 blockage over each register
+       file's pin column, from its pin edge to its M4 obstruction
+     - every routed pin reached on M4 from the channel (``make
+       check-pin-access``: 0 vias on pins, 0 pads into a macro; R20's
+       database fails it with 1,420 and 817); the router leaves 807
+       markers after its first call (R20: 6,422) and 375 after the ECO
+       (R20: 5,604); flow final setup +91.2 ps (swp_clk) and +69.3 ps
+       (xbar_clk) at SS, hold +12.4 ps at FF; 34,468 cells, 2,256 hold
+       buffers (4.4%)
+   * - R22
+     - the blockage set before global routing, so that it counts the M5
+       tracks taken, and the markers left after the ECO mended on the
+       routed wires by a hook of the tool folder
+     - 3 tracks over the reserve at global route, each edge with free
+       tracks; 864 markers after the first call, 432 after the ECO and 410
+       after mending: no gain over R21; not used
+   * - R23
+     - as R21, and global routing keeps a third of M6 back over the two
+       pair channels and 2 um of the columns on each side
+     - 597 tracks over the reserve on 500 edges, each with free tracks;
+       the detours cost the stage's repair 1,835 s and 6,262 more cells
+       (40,621, SLVT 22.3%), and xbar_clk still missed setup by 71.1 ps at
+       SS; stopped before detailed routing; not used
+   * - R24
+     - as R21, and the repair at global route buffers for the Liberty and
+       SDC limits alone, not for nets into or over the lanes and macros
+     - the stage's repair inserts no buffer (R21: 8,016); 27,216 cells
+       (R21: 34,468), 3,019 hold buffers (6.6%), SLVT 8.5%; the router
+       leaves 12 markers after its first call and 12 after the ECO; flow
+       final setup +107.7 ps (swp_clk) and +104.6 ps (xbar_clk) at SS,
+       hold +13.9 ps at FF; sign-off: 3 router markers, DRC and LVS
+       pass, 27 scan-enable pins over the slew limit
+   * - R25
+     - as R24, and the ECO lifts ``scan_en``'s case analysis in every
+       scene, repairs the limits on the extracted routes and reads the
+       constraints again
+     - the repair resizes the one buffer that drove the 27 pins; the
+       router leaves 12 markers after the ECO; sign-off: 3 router markers,
+       DRC and LVS pass, slew met
+   * - R26
+     - as R25, and the two capture buffers one M4 track apart (the top
+       rebuilt from its floorplan)
+     - 1 track over the reserve at global route, each edge with free
+       tracks; the router leaves 9 markers after the ECO; flow final setup
+       +63.4 ps (swp_clk) and +63.1 ps (xbar_clk) at SS, hold +13.5 ps at
+       FF; 24,928 cells, 2,136 hold buffers (5.10%), SLVT 2.87%; sign-off:
+       no router marker, DRC and LVS pass; the current top
+
+R21's sign-off (``--only routing,lvs,drc``, flow at commit 617d66d) gives
+399 router markers (R20: 5,811), 334 of them in the first pair channel
+(x = 395.5 to 404 um), 31 over the abutment of the first two register-file
+columns, 15 in the second pair channel and 19 elsewhere; LVS 116 shorts,
+none between the supplies (R20: 220); DRC 74 markers of 6 rules on the 157
+of 782 windows that the deck ran (2 M4.S.2, 8 M5.S.2, 36 M6.S.2, 2 M7.S.2,
+19 V5 and 7 V6; R20: 346 of 8 rules). A whole run on R21 was started with
+``--record`` and stopped after its first 26 checks, once R24 had routed:
+the checks that had ended gave the same verdicts as on R20.
+
+The first pair channel's rows held 2,761 cells after R21's routing: 551
+of the netlist's, 891 buffers of placement's repair, 117 hold buffers, 5
+others, and 1,012 slew and 185 length buffers that the repair at global
+route had added (22 and none before it). That repair put 8,016 buffers into 7,519 nets, and said that
+7,110 of them were nets into or over blocks whose edges it sharpened
+against neighbouring wires, a cure that no limit of the specification
+asks for. The channels are the only rows between the register-file
+columns, so the buffers landed there, among the macros' own registers,
+and their pins and vias took the tracks that the pin nets need. R23's
+reserve on M6 left them in place and made the routes longer. R24 keeps the
+repairs to the limits: after its routing the same rows hold 1,618 cells
+(582 of the netlist's, 886 buffers of placement's repair, 21 slew and 126
+hold buffers, 3 of the clock tree), and the second pair channel 1,415
+against R21's 2,281.
+
+Sign-off of R24 read 27 scan-enable pins in the capture block at up to
+0.340 ns against Liberty's 0.320 ns at SS in both modes, all behind one
+buffer (``rebuffer536``). ``scan_en`` is under case analysis in both modes,
+so the flow's timer takes its nets for constant and gives them no slew, and
+repair leaves them alone; the cures of R21 and before had buffered them by
+chance. With the case analysis lifted, the flow's timer reads the same
+0.340 ns on R24's database with sign-off's parasitics. Two ECO trials that
+kept the case analysis found nothing to repair, one with a tenth of each
+slew limit in hand and one with the router's option for ports under case
+analysis. R25's ECO lifts the case analysis in every scene, repairs the
+limits, and reads the constraints again: it resized that one buffer, and
+sign-off's slew check passes (worst 0.295 ns at SS).
+
+The 3 markers left on R24 and R25 lie on one net, at the lowest pin of the
+upper capture buffer (``rd_out[0]``, 448.99, 84.83 um). The buffer's M4
+obstruction covers the whole macro and that pin lies 48 nm above its
+bottom edge, so with the two buffers abutted the pin stands 48 nm from the
+lower buffer's obstruction, inside the 72 nm wide-metal spacing, and any
+wire on it breaks the rule. R26 stands the buffers one M4 track apart (the
+lower one 48 nm lower), which changes the floorplan and so rebuilt the
+whole top. Sign-off's router check finds no marker on R26, and DRC and
+LVS pass. The 9 markers that the flow's router still reports after the
+ECO are 1 nm end-of-line keep-outs on M5 where the ``strobe_N`` ports meet
+their lane pins at the die's north and south edges, and the spacing
+between the two capture buffers' own M4 obstructions across the 48 nm
+gap; sign-off's router check counts neither.
+
+Sign-off of top R24 to R26
+--------------------------
+
+The whole sign-off run on R24 (flow at commit 97ea486, sign-off 1.6d, run
+with ``--record``, the pending rows then those of R20) gave, before its
+timing audits:
+
+.. code-block:: text
+
+   PASS  lock, placement, size, structure, design, grid, crossings, rtl,
+         equiv, bench, coverage, macros, slack, corners, gatesim, power, ir,
+         mutants
+   OPEN  parasitics   12352 loaded nets without parasitics (the cluster ports)
+   OPEN  electrical   slew/func/SS and slew/shift/SS: 27 pins over; worst
+                      u_compressor.u_capture.write_data_q[1]$_DFF_P_/SE 0.34 ns (at most 0.32);
+                      port_buffers: 12352 ports (the cluster ports)
+   OPEN  routing      5 of 7 items passed: 2 Metal_Spacing/M4 and 1 Short/M4 on _04729_
+   FAIL  lvs          nothing fails under the pending row sce_top:lvs: remove the row
+   FAIL  drc          nothing fails under the pending row sce_top:drc: remove the row
+
+Its timing audits (clocks, sdc, constrained, exceptions), and with them
+the checks levels, goals and record, had not ended when these records were
+committed, 2 hours 5 minutes into the run; on R20 they ended 3 hours 39
+minutes in.
+
+The ``--only`` runs on R25 (flow at commit a474f72: placement, routing,
+power, parasitics, electrical, slack, corners, LVS, IR and DRC) gave:
+routing 3 markers (the capture-buffer pin), LVS and DRC with nothing under
+their rows, electrical open only for the cluster ports' buffers (worst
+slew 0.295 ns against 0.320), setup +104.7 ps and hold +11.8 ps, power
+99.67 mW, drop 1.74% on VDD and 1.88% on VSS.
+
+Top R26 (flow at commit 58eea69) was checked by two ``--only`` runs, with
+the rows for routing, DRC and LVS taken out of ``signoff/pending``. The
+first (routing, LVS, DRC, electrical, slack, parasitics, placement and
+power) found nothing under the routing row, and LVS and DRC passed. The
+second, run with ``--record``, renewed the recorded figures of the checks
+that it ran:
+
+.. code-block:: text
+
+   PASS  placement, size, structure, equiv, grid, crossings, rtl, macros,
+         routing (6 of 6), gatesim, slack (42 of 42), corners, power, ir
+   OPEN  parasitics   12352 of 39737 loaded nets have no or partial parasitics
+   OPEN  electrical   port_buffers: 12352 ports meet logic with no buffer or pad between
+   N/A   record       9 figures were written to runs/signoff.csv, not compared
+   figures: cell_area_um2=3362.9 wire_length_um=482083 power_mw=98.477
+            setup_slack_ns=0.06193 hold_slack_ns=0.013271
+   SIGNOFF PARTIAL sce_top (not signed off): 14 passed; open: parasitics, electrical
+
+Setup is +61.9 ps (SS) and hold +13.3 ps (FF); drop is 1.74% on VDD and
+1.75% on VSS. The timing audits (clocks, sdc, constrained and
+exceptions), the function checks (design, bench, coverage, mutants) and
+the project checks (levels, goals) have not run on R26: a run of the clocks audit alone was stopped after 15
+minutes, since the audits take over three hours on this machine. The
+synthesized netlist and the constraints are those of R24, whose whole run
+ran them (above), and the recorded figures of the audits (timed
+endpoints, exceptions, excepted endpoints, longest path delay) are kept
+from the earlier whole runs.
+
+The target scripts on R26 (flow at commit 58eea69, with sign-off's R26
+parasitics) give utilization 51.9%, hold buffers 5.10% of the cell area
+(2,136), SLVT 2.87%, 24,928 cells, swp_clk 553.7 ps mean with 34.5 ps
+skew over both levels, xbar_clk 271.2 ps with 2.1 ps skew, apb_clk
+272.9 ps, lane_clk 277.5 ps over both levels. Flat timing of lane R7 and
+top R26 meets both modes at SS, TT and FF:
+
+.. code-block:: text
+
+   flat timing, func mode, slow corner:   swp_clk setup +47.7, hold +26.4; xbar_clk +60.2, +41.0
+   flat timing, func mode, fast corner:   swp_clk hold +7.6; xbar_clk +14.3; apb_clk +13.3; lane_clk +8.7
+   flat timing, shift mode, slow corner:  scan_clk hold +26.4
+   flat timing, shift mode, typical:      scan_clk hold +15.2
+   flat timing, shift mode, fast corner:  scan_clk hold +7.6
+
+The project's own checks pass on lane R7 and top R26 (scan shift of both
+levels, four-state reset check, floorplan check, lane pin buffers, cluster
+nets, register-file pin access), and ``make views`` rebuilt the views.
+

@@ -12,7 +12,7 @@ design is built in ASAP7 for 850 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 ![Routed top level](runs/images/sce_top_routed.png)
 
-The picture shows the routed top R20 (454.0 x 169.6 um): the eight lanes in
+The picture shows the routed top R26 (454.0 x 169.6 um): the eight lanes in
 two rows under the supply straps, the spine between them and the compressor
 block with its 22 SRAMs at the east end. The design is **not signed off**.
 
@@ -36,39 +36,49 @@ registers to the lanes' in shift mode (design review R37), and top R20
 (flow at commit c9f3946) builds the xbar_clk tree in SLVT, which meets its
 350 ps budget (258.4 ps), with the xbar clock mux taking `scan_clk` through
 delay buffers worth the time gained, so that shift mode stays as on R17
-(design review R38). Flat timing of both levels meets setup and hold in
-both modes at SS, TT and FF. The top's whole sign-off run on R20 gives
-SIGNOFF OPEN: 24 checks pass, the timing audits among them, and only
-routing, DRC and LVS, open in the register files' pin channels, and
-parasitics and electrical, open as `tool:` rows, fail. Every open item stands in `signoff/pending` with its figure
-and cause. The RTL is frozen at commit b28cbda (`runs/rtl_freeze.rst`). The
+(design review R38). Top R21 keeps the router's vias off the register
+files' pins (design review R39), and top R24 has the router's repairs
+buffer for the limits alone, which leaves the register files' pin channels
+to the macros' own registers (R40); top R25 adds an ECO repair of
+`scan_en`'s nets for Liberty's slew limit, and top R26 stands the two
+capture buffers one M4 track apart (R41). The router's markers fell from
+5,811 (R20) to 399 (R21), 3 (R24 and R25) and none (R26). On R26 the
+top's sign-off checks of layout and logic, slack, corners, power and drop
+pass, and only parasitics and electrical stay open, as `tool:` rows at the
+abutted cluster ports (`--only` runs; routing, DRC and LVS pass). The timing audits
+(clocks, sdc, constrained and exceptions) last passed in the whole run on
+R20, which has the same synthesized netlist and constraints; in the whole
+run on R24 they had not ended when these records were committed, and they
+have not run on R26's layout. The function checks passed in R24's run. Flat timing of both
+levels meets setup and hold in both modes at SS, TT and FF. Every open
+item stands in `signoff/pending` with its figure and cause. The RTL is frozen at commit b28cbda (`runs/rtl_freeze.rst`). The
 bench's run `reset_window` fails on it and is kept as a listed miss: a lane
 read cut by a lane reset in its last three `apb_clk` cycles returns its
 later bytes as zero (`tb/README.rst`). The figures below come from lane R7
 (flow at commit 3e8daf3, rebuilt unchanged by the release run and again
-at commit 96dd572) and top R20 (flow at commit c9f3946) unless the run
+at commit 96dd572) and top R26 (flow at commit 58eea69) unless the run
 column says otherwise. The hand-off views of release 1.0 are R16's;
-`doc/integration.rst` gives their figures and those of R20's views.
+`doc/integration.rst` gives their figures and those of R26's views.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | lane sign-off, both modes | SIGNOFF PASS | **SIGNOFF PASS** (28 checks passed), and SIGNOFF PASS with `--release` | release 1.0 (lane R7 rebuilt), commit aa0e617, `runs/release.rst` |
-| top sign-off, both modes | SIGNOFF PASS | SIGNOFF OPEN (24 checks passed), not signed off: routing (5,811 markers), DRC (8 rules) and LVS (220 shorts) open in the register files' pin channels and the spine's east end; parasitics and electrical as `tool:` rows (see below). Release 1.0 (R16): SIGNOFF FAIL, all failures open items but the record check, see `runs/release.rst` | top R20, commit c9f3946, `runs/route_top_outline.rst` |
-| die area | at most 7,000 um2 a lane, 77,000 um2 the die | lane 6,985.8 um2; die 76,986 um2 (454.032 x 169.56 um), both from sign-off's placement check | lane R7, top R20 |
-| swp_clk 850 MHz, setup at SS | slack >= 0 | lane +5.5 ps, top +65.6 ps (sign-off, worst of every clock and mode) | lane R7, top R20 |
+| top sign-off, both modes | SIGNOFF PASS | not signed off. R26 (`--only` runs of the layout and logic checks, slack, corners, power and drop): all pass, routing with no marker, DRC and LVS clean, but parasitics and electrical, open as `tool:` rows at the abutted cluster ports (see below). Whole run on R24: every check that ended passes but routing (3 markers, cured on R26), electrical (27 scan-enable pins over the slew limit, cured on R25, and the `tool:` port buffers) and parasitics (`tool:`), and its drc and lvs rows were stale; its timing audits had not ended when this was committed. Release 1.0 (R16): SIGNOFF FAIL, see `runs/release.rst` | top R26, commit 58eea69; top R24, commit 97ea486; `runs/route_top_outline.rst` |
+| die area | at most 7,000 um2 a lane, 77,000 um2 the die | lane 6,985.8 um2; die 76,986 um2 (454.032 x 169.56 um), both from sign-off's placement check | lane R7, top R26 |
+| swp_clk 850 MHz, setup at SS | slack >= 0 | lane +5.5 ps, top +61.9 ps (sign-off, worst of every clock and mode) | lane R7, top R26 |
 | lane_clk 800 MHz, setup at SS | slack >= 0 | met in the lane's sign-off; lane_clk mean arrival 271.3 ps | lane R7 |
-| xbar_clk 1 GHz, setup at SS | slack >= 0 | met in the top's sign-off (flow's extraction: +64.7 ps) | top R20 |
-| hold at SS, TT, FF, both modes | met | lane +7.6 ps, top +5.7 ps (sign-off, SS, TT and FF); flat timing of both levels meets both modes at all three corners (least hold +6.0 ps in func and +5.9 ps in shift mode, both at FF) | lane R7, top R20, `runs/route_top_outline.rst` |
-| hold buffers | < 8% lane, < 10% top | lane 2.28% (1,371); top 4.42% (2,264), target scripts on the final databases | lane R7, top R20 |
-| SLVT share | <= 25% | lane 0.82%, top 13.81% | lane R7, top R20 |
-| static IR drop | 0.6% lane, 2.4% top | lane 0.22%; top 1.75% on VDD, 1.72% on VSS (sign-off, at the workload's power at TT) | lane R7, top R20 |
-| power at TT, sustained workload | (reported) | lane 3.93 mW (clock 1.27 mW, leakage 0.01 mW); top 100.4 mW with the eight lanes at 3.93 mW each (sign-off's power check), in which the SRAM figures (1.5 mW a register file, 3 mW a capture buffer, and their Liberty energy) are estimates | lane R7, top R20 |
+| xbar_clk 1 GHz, setup at SS | slack >= 0 | met in the top's sign-off (flow's extraction: +63.1 ps) | top R26 |
+| hold at SS, TT, FF, both modes | met | lane +7.6 ps, top +13.3 ps (sign-off, SS, TT and FF); flat timing of both levels meets both modes at all three corners (least hold +7.6 ps in func and in shift mode, both at FF) | lane R7, top R26, `runs/route_top_outline.rst` |
+| hold buffers | < 8% lane, < 10% top | lane 2.28% (1,371); top 5.10% (2,136), target scripts on the final databases | lane R7, top R26 |
+| SLVT share | <= 25% | lane 0.82%, top 2.87% | lane R7, top R26 |
+| static IR drop | 0.6% lane, 2.4% top | lane 0.22%; top 1.74% on VDD, 1.75% on VSS (sign-off, at the workload's power at TT) | lane R7, top R26 |
+| power at TT, sustained workload | (reported) | lane 3.93 mW (clock 1.27 mW, leakage 0.01 mW); top 98.5 mW with the eight lanes at 3.93 mW each (sign-off's power check), in which the SRAM figures (1.5 mW a register file, 3 mW a capture buffer, and their Liberty energy) are estimates | lane R7, top R26 |
 | cells | about 22,000 a lane, 15,000 top | 18,524 a lane at W = 6 (the nearest accepted W); 13,757 top plus 22 SRAMs (sign-off's size check) | release 1.0, commit aa0e617 |
 | drain of a 12,288-bit snapshot | <= 208 cycles | 206 | bench workload |
-| utilization | 54% lane, 52% top | lane 53.7%, top 51.9%, both at the scan swap | lane R7, top R20 |
-| clock trees at SS | swp_clk 595 ps, 100 ps skew over both levels; lane_clk about 250 ps; xbar_clk 350 ps, 80 ps | swp_clk 553.5 ps mean, 34.6 ps skew over both levels; lane_clk 272.6 ps mean, 16.7 ps skew; xbar_clk 258.4 ps, 5.2 ps skew (target scripts on the final databases, wires estimated from placement, no derates) | lane R7, top R20 |
+| utilization | 54% lane, 52% top | lane 53.7%, top 51.9%, both at the scan swap | lane R7, top R26 |
+| clock trees at SS | swp_clk 595 ps, 100 ps skew over both levels; lane_clk about 250 ps; xbar_clk 350 ps, 80 ps | swp_clk 553.7 ps mean, 34.5 ps skew over both levels; lane_clk 272.6 ps mean, 16.7 ps skew; xbar_clk 271.2 ps, 2.1 ps skew (target scripts on the final databases, wires estimated from placement, no derates) | lane R7, top R26 |
 | outline | about 3:1 | 454.0 x 169.6 um (2.68:1) | top F2 |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | top 99.8% / 98.6%, 29 of 30, 20 of 20; lane 99.0% / 96.9%, 29 of 30, 18 of 20 | bench with 12 runs |
 
@@ -78,7 +88,7 @@ column says otherwise. The hand-off views of release 1.0 are R16's;
 |---|---|
 | `make ci` | the test command: testbench with mutants at both levels, the lane through global placement with its checks, equivalence of that netlist with the RTL, the floorplan check, the pin-buffer and cluster-net checks' bad cases, and the early sign-off check of both levels |
 | `make` | synthesis, floorplan, scan, placement and reports of both levels from the committed files |
-| `make own-checks`, `make test-own-checks` | the scan shift simulation, the four-state reset check, the lane pins' buffers and the top's cluster-port nets, and their refusal of bad inputs |
+| `make own-checks`, `make test-own-checks` | the scan shift simulation, the four-state reset check, the lane pins' buffers, the top's cluster-port nets and the access to the register files' pins (`make check-pin-access`), and the refusal of bad inputs by the first four |
 | `make signoff` | every level from the committed files to GDS, the lane's sign-off beside the top's layout and then the top's sign-off, the target scripts (`make targets`: utilization, hold-buffer and SLVT shares, cells, clock figures, flat timing at SS, TT and FF), the project's own checks and the views |
 | `make views` | the hand-off views of both levels into `build/views` (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, pin orders, scan chain tables); see `doc/integration.rst` |
 | `make check-constraints`, `make test-check-constraints` | each level's constraints in both modes: no unconstrained endpoint and no object list that matches nothing, and the refusal of a bad case |
