@@ -666,6 +666,18 @@ ran them (above), and the recorded figures of the audits (timed
 endpoints, exceptions, excepted endpoints, longest path delay) are kept
 from the earlier whole runs.
 
+A whole sign-off run on R26 (at commit 37dec66, with ``--record``) was
+started after these. Before its timing audits it gave:
+
+.. code-block:: text
+
+   PASS  lock, placement, size, structure, design, grid, equiv, crossings,
+         rtl, bench, macros, coverage, slack, corners, routing, gatesim,
+         power, lvs, ir, mutants, drc
+   OPEN  parasitics, electrical (the two ``tool:`` rows at the cluster ports)
+
+Its timing audits had not ended when these records were committed.
+
 The target scripts on R26 (flow at commit 58eea69, with sign-off's R26
 parasitics) give utilization 51.9%, hold buffers 5.10% of the cell area
 (2,136), SLVT 2.87%, 24,928 cells, swp_clk 553.7 ps mean with 34.5 ps
