@@ -800,8 +800,8 @@ open in the register files' pin channels. The current top, R26, passes
 every check of layout and logic, slack, corners, power and drop in
 ``--only`` runs, routing, DRC and LVS among them, and leaves only
 parasitics and electrical open as ``tool:`` rows; the timing audits and
-function checks passed in the whole run on R24, whose timing audits had
-not ended when this was committed; the audits last passed on R20. Every open item
+function checks passed in the whole run on R24, which has the same
+synthesized netlist and constraints. Every open item
 stands in ``signoff/pending`` with its best figure and its cause, and the
 measured results of each run are kept in ``runs/`` (run records Release 1.0
 and route_top_outline).

@@ -626,10 +626,21 @@ timing audits:
    FAIL  lvs          nothing fails under the pending row sce_top:lvs: remove the row
    FAIL  drc          nothing fails under the pending row sce_top:drc: remove the row
 
-Its timing audits (clocks, sdc, constrained, exceptions), and with them
-the checks levels, goals and record, had not ended when these records were
-committed, 2 hours 5 minutes into the run; on R20 they ended 3 hours 39
-minutes in.
+Its timing audits then passed, and the run ended:
+
+.. code-block:: text
+
+   PASS  exceptions (3 of 3), clocks (16 of 16), constrained (19 of 19),
+         sdc (31 of 31, 12,528 s), levels, goals
+   figures: cell_area_um2=3628.6 power_mw=99.668 setup_slack_ns=0.10466
+            hold_slack_ns=0.011805 timed_endpoints=33208 exceptions=22
+            excepted_endpoints=1272 max_delays_ns=9.7948
+   SIGNOFF FAIL sce_top (not signed off): 24 passed; failed: drc, lvs;
+         open: routing, parasitics, electrical
+
+It fails only on the drc and lvs rows of R20, under which nothing failed
+any more. The four audit figures equal R20's, which ``runs/signoff.csv``
+keeps beside R26's figures.
 
 The ``--only`` runs on R25 (flow at commit a474f72: placement, routing,
 power, parasitics, electrical, slack, corners, LVS, IR and DRC) gave:
