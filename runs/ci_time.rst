@@ -31,7 +31,13 @@ ports. In shift mode they all carry an input delay on the one clock,
 scan_clk, while in func mode they are spread over the eight lane clocks.
 The timer keeps a tag for each input-delay port and hashes those of one
 clock into one bucket, so its work grows with the square of such ports per
-clock, and the audit updates timing many times. Timed by a script of the
+clock, and the audit updates timing many times. In the timer's published
+source, the hash that its tag table uses (the tag's match hash) is made of
+the transition, the analysis point, the clock information and the
+exception states, and leaves the input delay out, while the equality test
+compares it: every input-delay tag of one clock edge, transition and
+analysis point falls into one bucket and is compared with all the others
+there. Timed by a script of the
 project's own on the exported netlist at SS (ideal clocks, one thread), the
 first full update took 48 to 67 s in shift mode as committed, 11.3 s with
 the delays of only four lanes' taps, 0.1 s with none, and 4.7 to 7.9 s in
@@ -92,3 +98,14 @@ a whole sign-off run of the top, two partial ones and two layout runs (load
 about 20). The changes of that commit and the five before it touch only
 the top's stages after placement, the layout hooks and the own checks;
 CI runs none of these but the hooks' own test.
+
+The CI runs of the last four commits that reached main, each on an idle
+machine, took 990 s, 1,240 s, 1,867 s and 2,153 s; the last two ran after
+the machine was replaced, and the last one on commit 2e3ab1d, whose CI
+work equals that of a474f72. In a CI run of this machine with
+15 cores busy (clone of a474f72), the top's early check ran from 07:19 to 07:53 UTC
+and its shift-mode audit at SS alone 29.5 minutes (07:23:25 to 07:52:55),
+against 6 minutes for the func-mode audit and 3.5 minutes for the six
+timing sessions before them. The step is one single-threaded timer
+process, so the load barely changes it, and the 20-minute aim is missed on
+this machine by the length of that one process.
