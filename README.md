@@ -52,8 +52,11 @@ constraints, and had not ended on R26's layout when this was committed. Flat tim
 levels meets setup and hold in both modes at SS, TT and FF. Every open
 item stands in `signoff/pending` with its figure and cause. The RTL is frozen at commit b28cbda (`runs/rtl_freeze.rst`). The
 bench's run `reset_window` fails on it and is kept as a listed miss: a lane
-read cut by a lane reset in its last three `apb_clk` cycles returns its
-later bytes as zero (`tb/README.rst`). The figures below come from lane R7
+read cut by a lane reset in the `apb_clk` cycle that takes its last byte
+returns that byte as zero, since the APB block's link requester goes idle
+on that byte before its reset observer has seen the reset; a trial fix
+outside the repository passes the run but needs a new layout and sign-off
+of the top (`tb/README.rst`). The figures below come from lane R7
 (flow at commit 3e8daf3, rebuilt unchanged by the release run and again
 at commit 96dd572) and top R26 (flow at commit 58eea69) unless the run
 column says otherwise. The hand-off views of release 1.0 are R16's;
