@@ -796,12 +796,12 @@ The design is not signed off. Sign-off runs at each level with
 Release 1.0 (commit aa0e617) carries lane R7, which gives SIGNOFF PASS, also
 with ``--release``, and top R16. The top's sign-off of R16 passes its
 timing, power, drop and function checks and leaves routing, DRC and LVS
-open in the register files' pin channels. The current top, R26, passes
-every check of layout and logic, slack, corners, power and drop in
-``--only`` runs, routing, DRC and LVS among them, and leaves only
-parasitics and electrical open as ``tool:`` rows; the timing audits and
-function checks passed in the whole run on R24, which has the same
-synthesized netlist and constraints. Every open item
+open in the register files' pin channels. The current top, R26, gives
+SIGNOFF OPEN in a whole sign-off run: 27 checks pass, routing, DRC, LVS,
+slack, power, drop and the timing audits among them, and only parasitics
+and electrical stay open, as ``tool:`` rows at the abutted cluster ports.
+A clean rebuild from the committed files reproduced lane R7 and top R26
+byte for byte. Every open item
 stands in ``signoff/pending`` with its best figure and its cause, and the
-measured results of each run are kept in ``runs/`` (run records Release 1.0
-and route_top_outline).
+measured results of each run are kept in ``runs/`` (run records Release 1.0,
+route_top_outline and rebuild_r26).

@@ -569,7 +569,9 @@ global-route trials of :doc:`route_top_channel`.
 Top R26 is the current top, on floorplan F2g with the capture buffers one
 M4 track apart: the outline of the die-area
 goal (454.032 x 169.56 um, 76,986 um\ :sup:`2`, 51.9% top utilization).
-Release 1.0 was cut on R16.
+Release 1.0 was cut on R16. R26's whole sign-off run gives SIGNOFF OPEN,
+with only the two ``tool:`` rows open, and a clean rebuild of commit
+2e3ab1d reproduced lane R7 and top R26 byte for byte (:doc:`rebuild_r26`).
 Top R5's flat timing reads the flow's own extraction
 of the top, with the shorted wires as they are, and the lane's sign-off
 extraction, so its slack figures are not sign-off figures.

@@ -677,8 +677,8 @@ ran them (above), and the recorded figures of the audits (timed
 endpoints, exceptions, excepted endpoints, longest path delay) are kept
 from the earlier whole runs.
 
-A whole sign-off run on R26 (at commit 37dec66, with ``--record``) was
-started after these. Before its timing audits it gave:
+A whole sign-off run on R26 started at commit 37dec66 was stopped before
+its timing audits ended. Its first 26 checks gave:
 
 .. code-block:: text
 
@@ -687,7 +687,28 @@ started after these. Before its timing audits it gave:
          power, lvs, ir, mutants, drc
    OPEN  parasitics, electrical (the two ``tool:`` rows at the cluster ports)
 
-Its timing audits had not ended when these records were committed.
+A second whole run on the same build, at commit 2e3ab1d (whose changes
+since 37dec66 are records only) with ``--record``, ran from 11:50 to 14:46
+UTC on 2026-12-24:
+
+.. code-block:: text
+
+   PASS  lock, placement, size, structure, design, grid, crossings, rtl,
+         equiv, bench, coverage, macros, slack (42 of 42), corners, gatesim,
+         routing (6 of 6), power, lvs, mutants, ir, drc (1,222 s)
+   PASS  exceptions (3 of 3), clocks (16 of 16), constrained (19 of 19),
+         sdc (31 of 31, 10,530 s), levels, goals
+   OPEN  parasitics   12352 of 39737 loaded nets have no or partial parasitics
+   OPEN  electrical   port_buffers: 12352 ports meet logic with no buffer or pad between
+   figures: synth_cells=13757 die_area_um2=76986 cell_area_um2=3362.9
+            wire_length_um=4.8208e+05 power_mw=98.477 setup_slack_ns=0.06193
+            hold_slack_ns=0.013271 timed_endpoints=33208 exceptions=22
+            excepted_endpoints=1272 max_delays_ns=9.7948
+   SIGNOFF OPEN sce_top (not signed off): 27 passed; open: parasitics, electrical;
+         not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check passes on R26 but the two ``tool:`` rows. The figures that it
+wrote to ``runs/signoff.csv`` equal those already recorded there.
 
 The target scripts on R26 (flow at commit 58eea69, with sign-off's R26
 parasitics) give utilization 51.9%, hold buffers 5.10% of the cell area

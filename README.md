@@ -16,58 +16,45 @@ The picture shows the routed top R26 (454.0 x 169.6 um): the eight lanes in
 two rows under the supply straps, the spine between them and the compressor
 block with its 22 SRAMs at the east end. The design is **not signed off**.
 
-**Release 1.0** is commit aa0e617. `make signoff` ran once from a clean
-checkout of it (run record `runs/release.rst`) and rebuilt lane R7 and top
-R16 byte for byte. The lane gives SIGNOFF PASS in both modes, and `signoff
-run signoff/sce_lane.toml --release` gives SIGNOFF PASS. The top is not
-signed off. Its whole sign-off run gives SIGNOFF FAIL: 24 checks pass, the
-timing audits (clocks, sdc, constrained and exceptions) among them; routing,
-DRC and LVS are open in the register files' pin channels, where the kit's
-register-file abstract puts half of its signal pins beside its own M4
-supply stripes; parasitics and electrical are open as `tool:` rows at the
-abutted cluster ports; and the record check fails, since that run counts
-each lane's own power (100.75 mW against R16's recorded 69.3 mW) and the
-timing audits' four figures had never been recorded. `make signoff` took 3
-hours 25 minutes and ended with status 1, from the top's verdict and two
-target misses (xbar_clk insertion, and flat shift-mode hold at FF on R16).
+**Status.** Lane R7 (flow at commit 3e8daf3) and top R26 (flow at commit
+58eea69) are the current layouts. `make signoff` from a clean clone of
+commit 2e3ab1d with an empty build folder rebuilt both byte for byte (the
+synthesized and final netlists, DEF, parasitics and the lane's views; the
+GDS equal by KLayout's layout compare), the top's GDS 46 minutes after the
+start (`runs/rebuild_r26.rst`). The lane gives SIGNOFF PASS in both modes,
+also in that clone's whole run. The top's whole sign-off run on R26 (at
+commit 2e3ab1d, 2 h 56 min) gives SIGNOFF OPEN: 27 checks pass, among them routing with no
+marker, DRC, LVS, slack, corners, power, drop and the timing audits, and
+only parasitics and electrical stay open, as `tool:` rows at the abutted
+cluster ports (see below). The top is therefore **not signed off**.
 
-After the release, top R17 (flow at commit 0316f9d) delays the top's
-registers to the lanes' in shift mode (design review R37), and top R20
-(flow at commit c9f3946) builds the xbar_clk tree in SLVT, which meets its
-350 ps budget (258.4 ps), with the xbar clock mux taking `scan_clk` through
-delay buffers worth the time gained, so that shift mode stays as on R17
-(design review R38). Top R21 keeps the router's vias off the register
-files' pins (design review R39), and top R24 has the router's repairs
-buffer for the limits alone, which leaves the register files' pin channels
-to the macros' own registers (R40); top R25 adds an ECO repair of
-`scan_en`'s nets for Liberty's slew limit, and top R26 stands the two
-capture buffers one M4 track apart (R41). The router's markers fell from
-5,811 (R20) to 399 (R21), 3 (R24 and R25) and none (R26). On R26 the
-top's sign-off checks of layout and logic, slack, corners, power and drop
-pass, and only parasitics and electrical stay open, as `tool:` rows at the
-abutted cluster ports (`--only` runs; routing, DRC and LVS pass). The timing audits
-(clocks, sdc, constrained and exceptions) and the function checks passed in
-the whole run on R24, which has the same synthesized netlist and
-constraints, and had not ended on R26's layout when this was committed. Flat timing of both
-levels meets setup and hold in both modes at SS, TT and FF. Every open
-item stands in `signoff/pending` with its figure and cause. The RTL is frozen at commit b28cbda (`runs/rtl_freeze.rst`). The
-bench's run `reset_window` fails on it and is kept as a listed miss: a lane
-read cut by a lane reset in the `apb_clk` cycle that takes its last byte
-returns that byte as zero, since the APB block's link requester goes idle
-on that byte before its reset observer has seen the reset; a trial fix
-outside the repository passes the run but needs a new layout and sign-off
-of the top (`tb/README.rst`). The figures below come from lane R7
-(flow at commit 3e8daf3, rebuilt unchanged by the release run and again
-at commit 96dd572) and top R26 (flow at commit 58eea69) unless the run
-column says otherwise. The hand-off views of release 1.0 are R16's;
+The layouts since release 1.0 (commit aa0e617, lane R7 and top R16,
+`runs/release.rst`) changed only the top. Top R17 delays the top's
+registers to the lanes' in shift mode (design review R37); R20 builds the
+xbar_clk tree in SLVT, which meets its 350 ps budget (R38); R21 keeps the
+router's vias off the register files' pins (R39); R24 has the router's
+repairs buffer for the limits alone (R40); R25 repairs `scan_en`'s nets
+for Liberty's slew limit; and R26 stands the two capture buffers one M4
+track apart (R41). The router's markers fell from 5,811 (R20) to 399
+(R21), 3 (R24 and R25) and none (R26). Flat timing of both levels meets
+setup and hold in both modes at SS, TT and FF. Every open item stands in
+`signoff/pending` with its figure and cause. The RTL is frozen at commit
+b28cbda (`runs/rtl_freeze.rst`). The bench's run `reset_window` fails on it
+and is kept as a listed miss: a lane read cut by a lane reset in the
+`apb_clk` cycle that takes its last byte returns that byte as zero, since
+the APB block's link requester goes idle on that byte before its reset
+observer has seen the reset; a trial fix outside the repository passes the
+run but needs a new layout and sign-off of the top (`tb/README.rst`). The
+figures below come from lane R7 and top R26 unless the run column says
+otherwise. The hand-off views of release 1.0 are R16's;
 `doc/integration.rst` gives their figures and those of R26's views.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| lane sign-off, both modes | SIGNOFF PASS | **SIGNOFF PASS** (28 checks passed), and SIGNOFF PASS with `--release` | release 1.0 (lane R7 rebuilt), commit aa0e617, `runs/release.rst` |
-| top sign-off, both modes | SIGNOFF PASS | not signed off. R26 (`--only` runs of the layout and logic checks, slack, corners, power and drop): all pass, routing with no marker, DRC and LVS clean, but parasitics and electrical, open as `tool:` rows at the abutted cluster ports (see below). Whole run on R24: every check that ended passes but routing (3 markers, cured on R26), electrical (27 scan-enable pins over the slew limit, cured on R25, and the `tool:` port buffers) and parasitics (`tool:`), and its drc and lvs rows were stale; its timing audits pass, and its verdict is SIGNOFF FAIL only from the drc and lvs rows that it had, under which nothing failed. Release 1.0 (R16): SIGNOFF FAIL, see `runs/release.rst` | top R26, commit 58eea69; top R24, commit 97ea486; `runs/route_top_outline.rst` |
+| lane sign-off, both modes | SIGNOFF PASS | **SIGNOFF PASS** (28 checks passed), and SIGNOFF PASS with `--release` | lane R7: release 1.0, commit aa0e617, `runs/release.rst`; whole run again in the clean rebuild of commit 2e3ab1d, `runs/rebuild_r26.rst` |
+| top sign-off, both modes | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 27 checks passed (routing with no marker, DRC, LVS, slack, corners, power, drop, the timing audits and the function checks among them); parasitics and electrical open as `tool:` rows at the abutted cluster ports (see below). Release 1.0 (R16): SIGNOFF FAIL, see `runs/release.rst` | top R26, whole run at commit 2e3ab1d (flow 58eea69), `runs/route_top_outline.rst` |
 | die area | at most 7,000 um2 a lane, 77,000 um2 the die | lane 6,985.8 um2; die 76,986 um2 (454.032 x 169.56 um), both from sign-off's placement check | lane R7, top R26 |
 | swp_clk 850 MHz, setup at SS | slack >= 0 | lane +5.5 ps, top +61.9 ps (sign-off, worst of every clock and mode) | lane R7, top R26 |
 | lane_clk 800 MHz, setup at SS | slack >= 0 | met in the lane's sign-off; lane_clk mean arrival 271.3 ps | lane R7 |
