@@ -565,6 +565,17 @@ global-route trials of :doc:`route_top_channel`.
      - 24,928
      - 5.10%
      - :doc:`route_top_outline`
+   * - top R27 (trial)
+     - as R26, on an RTL whose APB link requester waits one more
+       ``apb_clk`` cycle after the last byte (not on main)
+     - flow +1.6 / 0 (xbar_clk)
+     - flow +8.6 (shift, SS)
+     - 17 tracks over the reserve, none short
+     - 9 router markers after the ECO; sign-off routing passes
+     - 3,805
+     - 30,856
+     - 14.67%
+     - :doc:`route_top_outline`
 
 Top R26 is the current top, on floorplan F2g with the capture buffers one
 M4 track apart: the outline of the die-area

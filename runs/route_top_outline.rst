@@ -729,3 +729,39 @@ The project's own checks pass on lane R7 and top R26 (scan shift of both
 levels, four-state reset check, floorplan check, lane pin buffers, cluster
 nets, register-file pin access), and ``make views`` rebuilt the views.
 
+Top R27: trial of the link requester fix
+----------------------------------------
+
+The bench's run ``reset_window`` fails on the frozen RTL (``tb/README.rst``,
+section Misses). R27 takes a fix of the APB block's link requester, which
+stays busy for one more ``apb_clk`` cycle after its last byte, and a bench
+whose ``reset_edges`` run ends with the reset window sweep. The new
+``reset_edges`` run fails once on the frozen RTL (``a read completed
+without apb_pslverr returned 00402223, expected cd402223``) and passes on
+the fix, and sign-off's bench, coverage and mutants pass at both levels
+(top: 26 of 26 bench items, the same surviving mutant as R26). The fix and
+the bench change are kept off main: R27 is not used.
+
+Synthesis gave 14,263 cells and 10,367.7 um2 against 13,787 and 10,339.0
+for R26, and the same flow then took a different course at the top's
+repair stage: 762 endpoints missed hold after the first repair there
+(R26: 225), the repair ran many rounds with RSZ-0064 and moved cells until
+the worst setup slack fell from +95.5 to +0.1 ps, and the stage ended with
+2,772 hold cells (R26: 1,147). Global route and the ECO added more, to
+7,021 in all. An ``--only`` sign-off run (no timing audits) passed
+placement, size, structure, design, equivalence, grid, rtl, crossings,
+macros, routing, gatesim, power, LVS, slack (42 of 42) and corners, with
+parasitics and electrical open on their ``tool:`` rows; its DRC was
+stopped. The target scripts give:
+
+.. code-block:: text
+
+   PASS utilization top: 52.1% against 52% +/- 1
+   MISS hold_share top: 14.67% against under 10%   (7,021 hold buffers, 558.4 of 3,805.2 um2)
+   PASS slvt_share top: 8.22% against at most 25%
+
+The flow's final slack is +16.1 ps on swp_clk and +1.6 ps on xbar_clk at
+SS (R26: +63.4 and +63.1). The cause of the hold repair's course has not
+been found; the clock tree stage already differs (11 delay buffers on the
+xbar_clk registers against 6, and none on the SRAM clock lead against one).
+

@@ -43,8 +43,9 @@ b28cbda (`runs/rtl_freeze.rst`). The bench's run `reset_window` fails on it
 and is kept as a listed miss: a lane read cut by a lane reset in the
 `apb_clk` cycle that takes its last byte returns that byte as zero, since
 the APB block's link requester goes idle on that byte before its reset
-observer has seen the reset; a trial fix outside the repository passes the
-run but needs a new layout and sign-off of the top (`tb/README.rst`). The
+observer has seen the reset; a trial fix passes the run, but its first
+layout of the top (R27) missed the hold-buffer share with 14.67%, so the
+fix is not on main (`tb/README.rst`, `runs/route_top_outline.rst`). The
 figures below come from lane R7 and top R26 unless the run column says
 otherwise. The hand-off views of release 1.0 are R16's;
 `doc/integration.rst` gives their figures and those of R26's views.
