@@ -576,6 +576,16 @@ global-route trials of :doc:`route_top_channel`.
      - 30,856
      - 14.67%
      - :doc:`route_top_outline`
+   * - top R27b (trial)
+     - as R27, with power recovery ahead of the hold repair (not on main)
+     - flow -0.6 / -0.6 (xbar_clk, 1 endpoint)
+     - flow +4.6 (shift, FF)
+     - not read
+     - 9 router markers after the ECO
+     - 3,724
+     - not counted
+     - 12.25%
+     - :doc:`route_top_outline`
 
 Top R26 is the current top, on floorplan F2g with the capture buffers one
 M4 track apart: the outline of the die-area

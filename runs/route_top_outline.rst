@@ -761,7 +761,29 @@ stopped. The target scripts give:
    PASS slvt_share top: 8.22% against at most 25%
 
 The flow's final slack is +16.1 ps on swp_clk and +1.6 ps on xbar_clk at
-SS (R26: +63.4 and +63.1). The cause of the hold repair's course has not
-been found; the clock tree stage already differs (11 delay buffers on the
-xbar_clk registers against 6, and none on the SRAM clock lead against one).
+SS (R26: +63.4 and +63.1). The repair stage's log shows where the two runs
+part. On R26 the setup repair started from a miss (+10.0 ps against its
+margin), sized 9,235 cells, 6,476 of them down, and removed 1,557 buffers,
+which slowed the short paths before hold repair. On R27 setup was met
+from the start (+95.5 ps), and the setup repair's pass ended at +40.4 ps
+and was taken back (RSZ-9930), so the synthesis sizes reached hold repair
+as they were. R26's low hold-buffer count therefore rests on that setup
+repair, which no step of the flow asks for.
+
+R27b (same RTL) recovers power on paths with slack
+(``repair_timing -recover_power 100``) between the setup and the hold
+repair. It resized 14,786 cells (7,835 down, 3,480 to another Vt), and the
+repair stage then met 565 hold endpoints and added 2,154 hold cells (R27:
+2,772). The hold repairs of global route then inserted 2,219 cells and
+those of the ECO on extracted wires 2,820, against 76 and 1,122 on R26;
+5,550 hold cells remain at the end:
+
+.. code-block:: text
+
+   MISS hold_share top: 12.25% against under 10%   (5,550 hold buffers, 456.1 of 3,724.2 um2)
+   flow, final: swp_clk setup +12.2 ps, xbar_clk -0.6 ps (SS); least hold +4.6 ps (shift, FF)
+   router: 9 markers after the ECO
+
+Which endpoints take the hold cells of the later stages on R27 and R27b
+has not been reported yet. Both trials and the fix stay off main.
 
