@@ -45,7 +45,12 @@ and is kept as a listed miss: a lane read cut by a lane reset in the
 the APB block's link requester goes idle on that byte before its reset
 observer has seen the reset; a trial fix passes the run, but its first
 layout of the top (R27) missed the hold-buffer share with 14.67%, so the
-fix is not on main (`tb/README.rst`, `runs/route_top_outline.rst`). The
+fix is not on main (`tb/README.rst`, `runs/route_top_outline.rst`). That
+trial also shows a weakness of the top's flow: its low hold-buffer share
+rests on a setup repair that down-sized 6,476 cells on R26 only because
+setup then started 10 ps short of its margin; with setup met from the
+start (R27) that repair is taken back, and the share rose to 14.67%, and
+to 12.25% with power recovery ahead of the hold repair (R27b). The
 figures below come from lane R7 and top R26 unless the run column says
 otherwise. The hand-off views of release 1.0 are R16's;
 `doc/integration.rst` gives their figures and those of R26's views.
