@@ -762,8 +762,8 @@ stopped. The target scripts give:
 
 The flow's final slack is +16.1 ps on swp_clk and +1.6 ps on xbar_clk at
 SS (R26: +63.4 and +63.1). The repair stage's log shows where the two runs
-part. On R26 the setup repair started from a miss (+10.0 ps against its
-margin), sized 9,235 cells, 6,476 of them down, and removed 1,557 buffers,
+part. On R26 the setup repair started from one endpoint inside its
+margin (+10.0 ps), sized 9,235 cells, 6,476 of them down, and removed 1,557 buffers,
 which slowed the short paths before hold repair. On R27 setup was met
 from the start (+95.5 ps), and the setup repair's pass ended at +40.4 ps
 and was taken back (RSZ-9930), so the synthesis sizes reached hold repair

@@ -48,7 +48,7 @@ layout of the top (R27) missed the hold-buffer share with 14.67%, so the
 fix is not on main (`tb/README.rst`, `runs/route_top_outline.rst`). That
 trial also shows a weakness of the top's flow: its low hold-buffer share
 rests on a setup repair that down-sized 6,476 cells on R26 only because
-setup then started 10 ps short of its margin; with setup met from the
+one endpoint then lay inside its setup margin (+10.0 ps); with setup met from the
 start (R27) that repair is taken back, and the share rose to 14.67%, and
 to 12.25% with power recovery ahead of the hold repair (R27b). The
 figures below come from lane R7 and top R26 unless the run column says
