@@ -81,7 +81,7 @@ otherwise. The hand-off views of release 1.0 are R16's;
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench with mutants at both levels, the lane through global placement with its checks, equivalence of that netlist with the RTL, the floorplan check, the pin-buffer and cluster-net checks' bad cases, and the early sign-off check of both levels |
+| `make ci` | the test command: testbench with mutants at both levels, the lane through global placement with its checks, equivalence of that netlist with the RTL, the floorplan check, the pin-buffer and cluster-net checks' bad cases, and the early sign-off check of both levels. It takes 31 to 36 minutes on the current machine against an aim of 20, most of it the top's shift-mode timing audit in one single-threaded process (`runs/ci_time.rst`) |
 | `make` | synthesis, floorplan, scan, placement and reports of both levels from the committed files |
 | `make own-checks`, `make test-own-checks` | the scan shift simulation, the four-state reset check, the lane pins' buffers, the top's cluster-port nets and the access to the register files' pins (`make check-pin-access`), and the refusal of bad inputs by the first four |
 | `make signoff` | every level from the committed files to GDS, the lane's sign-off beside the top's layout and then the top's sign-off, the target scripts (`make targets`: utilization, hold-buffer and SLVT shares, cells, clock figures, flat timing at SS, TT and FF), the project's own checks and the views |
