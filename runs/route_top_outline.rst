@@ -784,6 +784,50 @@ those of the ECO on extracted wires 2,820, against 76 and 1,122 on R26;
    flow, final: swp_clk setup +12.2 ps, xbar_clk -0.6 ps (SS); least hold +4.6 ps (shift, FF)
    router: 9 markers after the ECO
 
-Which endpoints take the hold cells of the later stages on R27 and R27b
-has not been reported yet. Both trials and the fix stay off main.
+``scripts/report_hold_groups.tcl``, run in the place-and-route tool on
+each final database, counts the hold cells by the group that each chain
+pads. The port buffers and SRAM pins take about as many on R27b as on
+R26 (uncounted groups are left out below); the growth lies on the compressor's and collector's own registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - R26
+     - R27b
+   * - output port buffers
+     - 615
+     - 617
+   * - SRAM pins, all
+     - 351
+     - 398
+   * - u_compressor.u_history
+     - 200
+     - 700
+   * - u_compressor.u_packer
+     - 153
+     - 393
+   * - u_compressor.u_match
+     - 111
+     - 303
+   * - u_compressor.u_capture
+     - 47
+     - 300
+   * - u_compressor.u_bucket_table
+     - 69
+     - 204
+   * - u_compressor.u_token
+     - 16
+     - 99
+   * - u_collector.u_column_3
+     - 19
+     - 112
+   * - all
+     - 2,136
+     - 5,550
+
+These are register-to-register paths of swp_clk inside the top, so the
+next step is the skew of the swp_clk tree over the compressor's registers
+on R27b against R26, before any repair setting. Both trials and the fix
+stay off main.
 
