@@ -787,7 +787,7 @@ those of the ECO on extracted wires 2,820, against 76 and 1,122 on R26;
 ``scripts/report_hold_groups.tcl``, run in the place-and-route tool on
 each final database, counts the hold cells by the group that each chain
 pads. The port buffers and SRAM pins take about as many on R27b as on
-R26 (uncounted groups are left out below); the growth lies on the compressor's and collector's own registers:
+R26 (smaller groups are left out below); the growth lies on the compressor's and collector's own registers:
 
 .. list-table::
    :header-rows: 1
