@@ -826,8 +826,12 @@ R26 (smaller groups are left out below); the growth lies on the compressor's and
      - 2,136
      - 5,550
 
-These are register-to-register paths of swp_clk inside the top, so the
-next step is the skew of the swp_clk tree over the compressor's registers
-on R27b against R26, before any repair setting. Both trials and the fix
+These are register-to-register paths of swp_clk inside the top. The
+flow's clock report on the final parasitics at SS gives the swp_clk tree
+over the top's 3,233 registers 512.8 to 528.2 ps (15.4 ps of skew) on R26
+and 512.1 to 532.4 ps (20.3 ps) on R27b, which alone does not explain
+three times the hold cells. The skew between the launching and capturing
+registers of the padded paths, and their data delay before repair, are
+the next figures to read, before any repair setting. Both trials and the fix
 stay off main.
 
