@@ -834,7 +834,7 @@ three times the hold cells. The skew between the launching and capturing
 registers of the padded paths, and their data delay before repair, are
 the next figures to read, before any repair setting. The global-route stage
 also parts: R27b entered it 90.0 ps short on ``xbar_out`` (269 endpoints;
-R26: 18.4 ps short on 30 endpoints of the capture buffer's data), and its
+R26: 18.4 ps short on 30 endpoints, the capture block's tdata registers), and its
 setup repair, whose own estimate reached +25.8 ps, was taken back on full
 timing (RSZ-9930), so that stage's hold repair worked on the unrepaired
 netlist. Both trials and the fix
