@@ -745,8 +745,8 @@ the bench change are kept off main: R27 is not used.
 Synthesis gave 14,263 cells and 10,367.7 um2 against 13,787 and 10,339.0
 for R26, and the same flow then took a different course at the top's
 repair stage: 762 endpoints missed hold after the first repair there
-(R26: 225), the repair ran many rounds with RSZ-0064 and moved cells until
-the worst setup slack fell from +95.5 to +0.1 ps, and the stage ended with
+(R26: 225), the repair ran many rounds that each left endpoints short of
+the hold margin, and moved cells until the worst setup slack fell from +95.5 to +0.1 ps, and the stage ended with
 2,772 hold cells (R26: 1,147). Global route and the ECO added more, to
 7,021 in all. An ``--only`` sign-off run (no timing audits) passed
 placement, size, structure, design, equivalence, grid, rtl, crossings,
@@ -763,11 +763,11 @@ stopped. The target scripts give:
 The flow's final slack is +16.1 ps on swp_clk and +1.6 ps on xbar_clk at
 SS (R26: +63.4 and +63.1). The repair stage's log shows where the two runs
 part. On R26 the setup repair started from one endpoint inside its
-margin (+10.0 ps), sized 9,235 cells, 6,476 of them down, and removed 1,557 buffers,
-which slowed the short paths before hold repair. On R27 setup was met
+margin (+10.0 ps), sized 9,235 cells, 6,476 of them down, and removed
+1,557 buffers, which slowed the short paths before hold repair. On R27 setup was met
 from the start (+95.5 ps), and the setup repair's pass ended at +40.4 ps
-and was taken back (RSZ-9930), so the synthesis sizes reached hold repair
-as they were. R26's low hold-buffer count therefore rests on that setup
+and was undone, since it ended worse than it began, so the synthesis sizes
+reached hold repair as they were. R26's low hold-buffer count therefore rests on that setup
 repair, which no step of the flow asks for.
 
 R27b (same RTL) recovers power on paths with slack
@@ -787,7 +787,8 @@ those of the ECO on extracted wires 2,820, against 76 and 1,122 on R26;
 ``scripts/report_hold_groups.tcl``, run in the place-and-route tool on
 each final database, counts the hold cells by the group that each chain
 pads. The port buffers and SRAM pins take about as many on R27b as on
-R26 (smaller groups are left out below); the growth lies on the compressor's and collector's own registers:
+R26 (smaller groups are left out below); the growth lies on the
+compressor's and collector's own registers:
 
 .. list-table::
    :header-rows: 1
@@ -832,11 +833,10 @@ over the top's 3,233 registers 512.8 to 528.2 ps (15.4 ps of skew) on R26
 and 512.1 to 532.4 ps (20.3 ps) on R27b, which alone does not explain
 three times the hold cells. The skew between the launching and capturing
 registers of the padded paths, and their data delay before repair, are
-the next figures to read, before any repair setting. The global-route stage
-also parts: R27b entered it 90.0 ps short on ``xbar_out`` (269 endpoints;
-R26: 18.4 ps short on 30 endpoints, the capture block's tdata registers), and its
-setup repair, whose own estimate reached +25.8 ps, was taken back on full
-timing (RSZ-9930), so that stage's hold repair worked on the unrepaired
-netlist. Both trials and the fix
-stay off main.
+the next figures to read, before any repair setting. The global-route
+stage also parts: R27b entered it 90.0 ps short on ``xbar_out`` (269
+endpoints; R26: 18.4 ps short on 30 endpoints, the capture block's tdata
+registers), and its setup repair, whose own estimate reached +25.8 ps, was
+undone when full timing found it worse, so that stage's hold repair worked
+on the unrepaired netlist. Both trials and the fix stay off main.
 
