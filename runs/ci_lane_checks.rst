@@ -23,15 +23,12 @@ lane to four rules in ``flow/checks.tcl``:
 It then runs the floorplan check on the placed DEF.
 
 The rules were seen to fail on a copy of the lane with a constraint file
-that names a missing port and pin, and with one cell's VDD pin disconnected:
+that names a missing port and pin, and with one cell's VDD pin disconnected.
 
-.. code-block:: text
-
-   FAIL constraints: [WARNING STA-0366] port 'no_such_port*' not found.
-   FAIL constraints: [WARNING STA-0471] set_false_path does nothing: one of its lists is empty.
-   FAIL constraints: [WARNING STA-0363] pin 'no_such_cell/D' not found.
-   FAIL constraints: [WARNING STA-0473] set_max_delay does nothing: one of its lists is empty.
-   FAIL supply: _15083_/VDD unconnected
+The constraints rule failed on the missing port and the missing pin and
+on the ``set_false_path`` and ``set_max_delay`` that they left without a
+list, and the supply rule on ``_15083_/VDD`` (the check's lines are in
+``tools/logs/ci_lane_checks.txt``).
 
 The lane has no macros, so the macro rule was tried on a copy of the top's
 global placement with one bucket bank moved 10 um down onto its neighbour:

@@ -114,8 +114,9 @@ The overflow of F2e and F2f lies where the spine meets the compressor block
 
    ('Vertical', 370, 70) 186     ('Vertical', 370, 90) 169
    ('Horizontal', 340, 80) 56    ('Horizontal', 380, 70) 35
-   [INFO GRT-9038] Overflow: 373 tracks on 352 gcell edges, 53 edges short of tracks.
 
+The router counted 373 tracks of overflow on 352 gcell edges, 53 of them
+short of tracks (log excerpt in ``tools/logs/floorplan_top_f2e.txt``).
 Every wire between the spine and the macros turns north or south in the
 first channel, and the bucket column's 848 pins face that channel too.
 F2g splits the bucket column at the spine's height, which gives those wires

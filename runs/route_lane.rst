@@ -13,14 +13,11 @@ R1, first route
 
 Global routing with the platform's 25% adjustment on every layer ended with
 842 tracks of overflow, all of them on the horizontal layers under the tap
-pins, where each tap meets its port buffer and seven loads:
+pins, where each tap meets its port buffer and seven loads.
 
-.. code-block:: text
-
-   M2   146874   55764   37.97%   2 / 0 / 186
-   M4   181012   94468   52.19%   3 / 0 / 463
-   M6   107352   53262   49.61%   1 / 0 / 173
-   [INFO GRT-9010] 586 gcell edges exceed the adjusted capacity by 653 tracks; all have free tracks.
+The router used 37.97% of M2, 52.19% of M4 and 49.61% of M6, and found
+586 gcell edges over the adjusted capacity by 653 tracks, each with free
+tracks (log excerpt in ``tools/logs/route_lane_r1.txt``).
 
 Every such edge had free tracks, and detailed routing ended with no
 violations after eight passes. Sign-off met setup in both modes and hold in

@@ -7,12 +7,11 @@ compressor block. The window holds the east end of the spine, the first
 channel (between the spine and the bucket column, whose pins face west) and
 the west edge of the bucket column.
 
-.. code-block:: text
-
-   [INFO GRT-9011] Tightest area (391.0, 94.6) (393.3, 96.9) um: 140% of what detailed routing can fill
-   [INFO GRT-1286] Routing has little room in the area from (0.0, 0.0) to (384.8, 165.2) um:
-                   666 nets must cross its edge, and at these settings the router counts 742 tracks across it.
-   [ERROR GRT-0116] Global routing finished with congestion.
+The global router named as its tightest area (391.0, 94.6) to (393.3,
+96.9) um, at 140% of what detailed routing can fill, found 666 nets that
+must cross the edge of the area from (0, 0) to (384.8, 165.2) um with 742
+tracks across it, and ended with congestion (log excerpt in
+``tools/logs/route_top_channel.txt``).
 
 Every wire between the spine and the compressor macros passes this window,
 and so do the 256 ``xbar_out`` wires from the second pass-through stage,

@@ -5,15 +5,12 @@ The first detailed route of the top (run R5, on the global route of R4)
 stopped after five rounds with 8,125 violations, and the router judged that
 the layout does not close.
 
-.. code-block:: text
-
-   [INFO DRT-0199]   Number of violations = 22233.
-   [INFO DRT-0199]   Number of violations = 14852.
-   [INFO DRT-0199]   Number of violations = 12053.
-   Violations left: 2087 Metal Spacing on M4, 1342 Short on M6, 798 Lef58SpacingEndOfLine on M4,
-                    618 Lef58EolKeepOut on M4, 579 Short on M4, 549 Lef58EolKeepOut on M6, ...
-   [WARNING DRT-9910] 8125 violations are left after 5 rounds; this layout does not close.
-   [INFO DRT-9984] Why: violations at obstructions, pins or supply wires do not move.
+Its marker count fell from 22,233 to 14,852 and 12,053 over the first
+rounds, and 8,125 were left: 2,087 M4 spacing, 1,342 M6 shorts, 798 M4
+end-of-line spacing, 618 M4 end-of-line keep-out, 579 M4 shorts and 549 M6
+end-of-line keep-out among them. The router gave as its reason that
+markers at obstructions, pins or supply wires do not move (log excerpt in
+``tools/logs/route_top_detail.txt``).
 
 All but about 150 of them lie in the compressor block, in strips 2 um wide
 along the pin edges of the register files (x = 392 to 394, 408 to 410, 414

@@ -71,13 +71,12 @@ and is not used.
 Detailed route
 --------------
 
-The router's markers lie at the register files' M4 pin edges, as on R5:
+The router's markers lie at the register files' M4 pin edges, as on R5.
 
-.. code-block:: text
-
-   Violations left: 2148 Metal Spacing on M4, 661 Lef58EolKeepOut on M4, 633 Short on M4,
-   532 Short on M6, 440 Lef58SpacingEndOfLine on M4, 312 Lef58EolKeepOut on M5, ...
-   [WARNING DRT-9910] 6094 violations are left after 4 rounds; this layout does not close.
+The router stopped after four rounds with 6,094 markers: 2,148 M4
+spacing, 661 M4 end-of-line keep-out, 633 M4 shorts, 532 M6 shorts, 440 M4
+end-of-line spacing and 312 M5 end-of-line keep-out among them (log excerpt
+in ``tools/logs/route_top_outline_detail.txt``).
 
 The register file's abstract puts its 210 signal pins (24 x 24 nm, at x = 0
 to 0.024 um) beside its own M4 supply stripes, which start at x = 0.048 um:
