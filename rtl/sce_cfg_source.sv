@@ -11,11 +11,12 @@ module sce_cfg_source (
   input  logic cfg_ack
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     LAUNCH,
     REQUEST,
-    RELEASE
+    RELEASE,
+    FINISH
   } state_t;
 
   state_t     state;
@@ -92,8 +93,7 @@ module sce_cfg_source (
           if (ack_seen) begin
             cfg_req <= 1'b0;
             if (writing || byte_index == 2'd3) begin
-              state <= IDLE;
-              done <= 1'b1;
+              state <= FINISH;
             end else begin
               state <= RELEASE;
               byte_index <= byte_index + 2'd1;
@@ -107,6 +107,15 @@ module sce_cfg_source (
             state <= REQUEST;
           end
         end
+
+        // One more cycle lets the abort rule see a reset that cleared the
+        // last byte while the synchronized acknowledge was still high.
+        FINISH: begin
+          state <= IDLE;
+          done <= 1'b1;
+        end
+
+        default: state <= IDLE;
       endcase
 
       // abort on a target reset
