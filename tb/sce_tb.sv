@@ -2351,6 +2351,9 @@ module sce_tb;
     for (int n = 0; n < LANES; n++) begin
       check_lane_counts(n, 1'b1);
     end
+
+    // a lane reset ever closer to the end of a lane read
+    run_reset_window();
   endtask
 
   // A lane reset falls ever closer to the end of a read. Once the reset falls before the edge
