@@ -29,6 +29,12 @@ puts "wp_hit: [llength $held_nets] nets kept from repair"
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
+# power recovery
+# Where setup is met from the start, the setup repair leaves the synthesis
+# sizes as they are, and the short paths that they make fast reach hold
+# repair as they are. Recovering power on paths with slack slows them first.
+repair_timing -recover_power 100 -setup_margin $setup_margin
+
 # hold
 # The cells that hold repair adds are counted against the top's budget of
 # 10% of its cell area.
