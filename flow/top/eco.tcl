@@ -95,7 +95,9 @@ read_modes $scene_corners
 
 # setup, then hold, on the extracted routes
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

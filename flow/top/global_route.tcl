@@ -62,7 +62,9 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $route_hold_margin
+set_dont_use $hold_delay_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_1_congestion_repair.rpt
 

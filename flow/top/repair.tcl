@@ -42,7 +42,9 @@ set before {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] 1
 }
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 set hold_count 0
 set hold_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {

@@ -66,6 +66,13 @@ set cts_delay_buffer BUFx4f_ASAP7_75t_R
 # which mends only ends that miss. On the extracted routes sign-off read
 # hold at the SRAM data inputs up to 2.8 ps worse at FF than the flow's own
 # extraction (top R15: three ends missed), so the ECO keeps 5 ps.
+# Hold repair may use the delay cells (HB1xp67 to HB4xp67) that resizing is
+# kept from, as in the lane. At FF, with the least load in Liberty, an
+# HB4xp67 gives 33.8 ps for 0.102 um2 and a BUFx2 12.8 ps for 0.073 um2, so
+# a miss of 20 to 35 ps takes one cell in place of two or three. On R27b
+# the hold cells grew on the compressor's own swp_clk register paths
+# (history 200 to 700, capture 47 to 300), which want such delays.
+set hold_delay_cells {HB*_ASAP7_75t_R}
 set setup_margin 10
 set hold_margin 10
 set route_hold_margin -0.001
