@@ -52,3 +52,16 @@ byte 0 once the mutant flow had elaborated the RTL, so every register above
 every front end.
 
 Since the freeze, CI also runs the coverage check at both levels.
+
+Changes after the freeze
+------------------------
+
+One RTL change was made after the freeze, for a failing test: the bench's
+run ``reset_window`` failed on the frozen RTL (``tb/README.rst``, section
+Misses). The APB block's link requester (``rtl/sce_cfg_source.sv``) now
+stays busy for one more ``apb_clk`` cycle after the last byte of an
+access, in a state of its own, so that its abort rule sees a lane reset
+that cleared that byte. The bench's ``reset_edges`` run ends with the same
+sweep, so that sign-off's bench covers the case; it fails once on the
+frozen RTL and passes on the change. The lane's RTL is unchanged, and its
+bench, which also simulates the APB block, was run again.
