@@ -15,8 +15,9 @@ the runs that followed, R37 by reading top R16's clock tree log against
 its flat timing, R38 by reading the hold repair of top R18 and R19, and
 R39 by reading top R20's router markers against the way that each
 register-file pin is reached, R40 by reading top R21's router markers
-against the cells in the register files' pin channels, and R41 by reading
-top R24's last router markers.
+against the cells in the register files' pin channels, R41 by reading
+top R24's last router markers, and R42 by reading the repair logs of
+top R26, R27 and R27b.
 Each fix below is part of the Specification and the Interface, or of the
 constraints and layout scripts where it names them.
 
@@ -493,4 +494,21 @@ constraints and layout scripts where it names them.
      - The lower buffer stands one M4 track (48 nm) lower, so that the
        pin lies 96 nm from the other buffer's obstruction.
      - top R26 (no router marker at sign-off, drc and lvs pass)
-
+   * - R42
+     - The top's hold-buffer share rested on a setup repair that no step
+       asks for. On R26 that repair started with one endpoint inside its
+       10 ps margin, down-sized 6,476 cells and so slowed the short paths
+       before hold repair (5.10%). A new synthesis of a one-state RTL change
+       met setup from the start, the repair was undone, and the share rose
+       to 14.67% (R27), and to 12.25% with power recovery ahead of the hold
+       repair (R27b), on register-to-register paths of swp_clk in the
+       compressor that want 20 to 35 ps more at FF. The top's hold repair
+       could only add buffers of about 13 ps each there, since the delay
+       cells are kept from every repair.
+     - high
+     - The top's three hold repairs may use the delay cells HB1xp67 to
+       HB4xp67 (at FF 11.6 to 33.8 ps for 0.058 to 0.102 um2), which every
+       other repair is still kept from, as in the lane; power recovery
+       stays ahead of the hold repair.
+     - top R28b (hold-buffer share 7.19%; flow setup and hold met at every
+       corner and mode), top R28a (6.82% without power recovery)
