@@ -567,7 +567,7 @@ global-route trials of :doc:`route_top_channel`.
      - :doc:`route_top_outline`
    * - top R27 (trial)
      - as R26, on an RTL whose APB link requester waits one more
-       ``apb_clk`` cycle after the last byte (not on main)
+       ``apb_clk`` cycle after the last byte
      - flow +1.6 / 0 (xbar_clk)
      - flow +8.6 (shift, SS)
      - 17 tracks over the reserve, none short
@@ -577,7 +577,7 @@ global-route trials of :doc:`route_top_channel`.
      - 14.67%
      - :doc:`route_top_outline`
    * - top R27b (trial)
-     - as R27, with power recovery ahead of the hold repair (not on main)
+     - as R27, with power recovery ahead of the hold repair
      - flow -0.6 / -0.6 (xbar_clk, 1 endpoint)
      - flow +4.6 (shift, FF)
      - not read
@@ -586,13 +586,36 @@ global-route trials of :doc:`route_top_channel`.
      - not counted
      - 12.25%
      - :doc:`route_top_outline`
+   * - top R28a (trial)
+     - as R27, with the delay cells open to the three hold repairs
+     - flow -3.0 / -3.4 (xbar_clk, 2 endpoints)
+     - flow +5.9 (shift, FF)
+     - not read
+     - 9 router markers after the ECO
+     - 3,663
+     - 28,579
+     - 6.82%
+     - :doc:`route_top_outline`
+   * - top R28b
+     - as R27b, with the delay cells open to the three hold repairs
+     - sign-off +15.6 / 0 (xbar_clk; swp_clk +27.2)
+     - sign-off +13.0 (FF)
+     - not read
+     - 9 router markers after the ECO, none at sign-off; lvs and drc pass
+     - 3,527
+     - 27,572
+     - 7.19%
+     - :doc:`route_top_outline`
 
-Top R26 is the current top, on floorplan F2g with the capture buffers one
+Top R28b is the current top, on floorplan F2g with the capture buffers one
 M4 track apart: the outline of the die-area
-goal (454.032 x 169.56 um, 76,986 um\ :sup:`2`, 51.9% top utilization).
-Release 1.0 was cut on R16. R26's whole sign-off run gives SIGNOFF OPEN,
-with only the two ``tool:`` rows open, and a clean rebuild of commit
-2e3ab1d reproduced lane R7 and top R26 byte for byte (:doc:`rebuild_r26`).
+goal (454.032 x 169.56 um, 76,986 um\ :sup:`2`, 52.1% top utilization), and
+the RTL with the link requester's extra cycle. Release 1.0 was cut on R16.
+R26's whole sign-off run gave SIGNOFF OPEN, with only the two ``tool:``
+rows open, and a clean rebuild of commit 2e3ab1d reproduced lane R7 and top
+R26 byte for byte (:doc:`rebuild_r26`); a clean rebuild of commit c463372
+reproduced lane R7 and top R28b (:doc:`route_top_outline`, section Top
+R28).
 Top R5's flat timing reads the flow's own extraction
 of the top, with the shorted wires as they are, and the lane's sign-off
 extraction, so its slack figures are not sign-off figures.

@@ -109,3 +109,9 @@ against 6 minutes for the func-mode audit and 3.5 minutes for the six
 timing sessions before them. The step is one single-threaded timer
 process, so the load barely changes it, and the 20-minute aim is missed on
 this machine by the length of that one process.
+
+A CI run in a clean clone of commit c463372 (the link requester's extra
+cycle, the new bench and the top's delay-cell setting) with an empty HOME
+passed in 30.6 minutes (1,833 s, 19:50 to 20:21 UTC), beside the top's
+whole sign-off run, whose two remaining timing audits (one process each)
+were then the only other busy processes.
