@@ -12,21 +12,37 @@ design is built in ASAP7 for 850 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 ![Routed top level](runs/images/sce_top_routed.png)
 
-The picture shows the routed top R26 (454.0 x 169.6 um): the eight lanes in
+The picture shows the routed top R28b (454.0 x 169.6 um): the eight lanes in
 two rows under the supply straps, the spine between them and the compressor
 block with its 22 SRAMs at the east end. The design is **not signed off**.
 
-**Status.** Lane R7 (flow at commit 3e8daf3) and top R26 (flow at commit
-58eea69) are the current layouts. `make signoff` from a clean clone of
-commit 2e3ab1d with an empty build folder rebuilt both byte for byte (the
-synthesized and final netlists, DEF, parasitics and the lane's views; the
-GDS equal by KLayout's layout compare), the top's GDS 46 minutes after the
-start (`runs/rebuild_r26.rst`). The lane gives SIGNOFF PASS in both modes,
-also in that clone's whole run. The top's whole sign-off run on R26 (at
-commit 2e3ab1d, 2 h 56 min) gives SIGNOFF OPEN: 27 checks pass, among them routing with no
-marker, DRC, LVS, slack, corners, power, drop and the timing audits, and
-only parasitics and electrical stay open, as `tool:` rows at the abutted
-cluster ports (see below). The top is therefore **not signed off**.
+**Status.** Lane R7 (flow at commit 3e8daf3) and top R28b (flow at commit
+c463372) are the current layouts. The RTL changed once after its freeze
+(commit b28cbda, `runs/rtl_freeze.rst`), for the bench's failing run
+`reset_window`: a lane read cut by a lane reset in the `apb_clk` cycle that
+took its last byte returned that byte as zero, since the APB block's link
+requester went idle on that byte before its reset observer had seen the
+reset. The requester now stays busy for one more `apb_clk` cycle after the
+last byte, and the run passes (`tb/README.rst`, section Misses). The top was
+laid out again on that RTL. R27 and R27b missed the hold-buffer share
+(14.67% and 12.25%), since R26's share had rested on a setup repair that
+no step asked for; R28a and R28b let the top's hold repairs use the delay
+cells, and give 6.82% and 7.19% (design review R42). A clean clone of
+commit c463372 with an empty build folder and HOME rebuilt lane R7 and top
+R28b byte for byte to GDS in 41 minutes. The lane's whole sign-off run on
+the new RTL gives SIGNOFF PASS in both modes. The top's whole sign-off run
+on R28b (at commit c463372, 4 h 10 min) gives SIGNOFF FAIL: 26 checks pass,
+among them routing with no marker, DRC, LVS, slack, corners, power, drop,
+the timing audits and the function checks; parasitics and electrical stay
+open, as `tool:` rows at the abutted cluster ports (see below); and levels
+failed, because that run was started by hand 5 s before the lane's whole
+run, with no lane verdict yet in its build folder (`make signoff` starts
+the top's sign-off only after the lane's has ended). For the same reason its
+power check counted the lanes with no power. A run of levels, power and
+drop alone afterwards, on the same commit and layouts, passes all three
+and gives 98.9 mW with each lane at its own 3.92 mW. No whole top run with
+levels passing has been made on R28b, and the top is **not signed off**
+(`runs/route_top_outline.rst`, section Top R28).
 
 The layouts since release 1.0 (commit aa0e617, lane R7 and top R16,
 `runs/release.rst`) changed only the top. Top R17 delays the top's
@@ -34,54 +50,43 @@ registers to the lanes' in shift mode (design review R37); R20 builds the
 xbar_clk tree in SLVT, which meets its 350 ps budget (R38); R21 keeps the
 router's vias off the register files' pins (R39); R24 has the router's
 repairs buffer for the limits alone (R40); R25 repairs `scan_en`'s nets
-for Liberty's slew limit; and R26 stands the two capture buffers one M4
-track apart (R41). The router's markers fell from 5,811 (R20) to 399
-(R21), 3 (R24 and R25) and none (R26). Flat timing of both levels meets
-setup and hold in both modes at SS, TT and FF. Every open item stands in
-`signoff/pending` with its figure and cause. The RTL is frozen at commit
-b28cbda (`runs/rtl_freeze.rst`). The bench's run `reset_window` fails on it
-and is kept as a listed miss: a lane read cut by a lane reset in the
-`apb_clk` cycle that takes its last byte returns that byte as zero, since
-the APB block's link requester goes idle on that byte before its reset
-observer has seen the reset; a trial fix passes the run, but its first
-layout of the top (R27) missed the hold-buffer share with 14.67%, so the
-fix is not on main (`tb/README.rst`, `runs/route_top_outline.rst`). That
-trial also shows a weakness of the top's flow: its low hold-buffer share
-rests on a setup repair that down-sized 6,476 cells on R26 only because
-one endpoint then lay inside its setup margin (+10.0 ps); with setup met from the
-start (R27) that repair is taken back, and the share rose to 14.67%, and
-to 12.25% with power recovery ahead of the hold repair (R27b). The
-figures below come from lane R7 and top R26 unless the run column says
-otherwise. The hand-off views of release 1.0 are R16's;
-`doc/integration.rst` gives their figures and those of R26's views.
+for Liberty's slew limit; R26 stands the two capture buffers one M4
+track apart (R41); and R28b carries the RTL change and lets the hold
+repairs use the delay cells (R42). The router's markers fell from 5,811
+(R20) to 399 (R21), 3 (R24 and R25) and none at sign-off (R26 and R28b).
+Flat timing of both levels meets setup and hold in both modes at SS, TT
+and FF. Every open item stands in `signoff/pending` with its figure and
+cause. The figures below come from lane R7 and top R28b unless the run
+column says otherwise. The hand-off views of release 1.0 are R16's;
+`doc/integration.rst` gives their figures and those of R28b's views.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| lane sign-off, both modes | SIGNOFF PASS | **SIGNOFF PASS** (28 checks passed), and SIGNOFF PASS with `--release` | lane R7: release 1.0, commit aa0e617, `runs/release.rst`; whole run again in the clean rebuild of commit 2e3ab1d, `runs/rebuild_r26.rst` |
-| top sign-off, both modes | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 27 checks passed (routing with no marker, DRC, LVS, slack, corners, power, drop, the timing audits and the function checks among them); parasitics and electrical open as `tool:` rows at the abutted cluster ports (see below). Release 1.0 (R16): SIGNOFF FAIL, see `runs/release.rst` | top R26, whole run at commit 2e3ab1d (flow 58eea69), `runs/route_top_outline.rst` |
-| die area | at most 7,000 um2 a lane, 77,000 um2 the die | lane 6,985.8 um2; die 76,986 um2 (454.032 x 169.56 um), both from sign-off's placement check | lane R7, top R26 |
-| swp_clk 850 MHz, setup at SS | slack >= 0 | lane +5.5 ps, top +61.9 ps (sign-off, worst of every clock and mode) | lane R7, top R26 |
+| lane sign-off, both modes | SIGNOFF PASS | **SIGNOFF PASS** (27 checks passed, with `--record`) on the RTL with the link requester's extra cycle; SIGNOFF PASS with `--release` on release 1.0 | lane R7: whole run at commit c463372, `runs/route_top_outline.rst`, section Top R28; release 1.0, commit aa0e617, `runs/release.rst` |
+| top sign-off, both modes | SIGNOFF PASS | not signed off: SIGNOFF FAIL in the whole run, 26 checks passed (routing with no marker, DRC, LVS, slack, corners, power, drop, the timing audits and the function checks among them); levels failed only because the run started before the lane's run had a verdict, and passes in a run of its own afterwards; parasitics and electrical open as `tool:` rows at the abutted cluster ports (see below). Release 1.0 (R16): SIGNOFF FAIL, see `runs/release.rst` | top R28b, whole run at commit c463372, `runs/route_top_outline.rst` |
+| die area | at most 7,000 um2 a lane, 77,000 um2 the die | lane 6,985.8 um2; die 76,986 um2 (454.032 x 169.56 um), both from sign-off's placement check | lane R7, top R28b |
+| swp_clk 850 MHz, setup at SS | slack >= 0 | lane +5.5 ps, top +27.2 ps (sign-off's timing reports, worst of both modes) | lane R7, top R28b |
 | lane_clk 800 MHz, setup at SS | slack >= 0 | met in the lane's sign-off; lane_clk mean arrival 271.3 ps | lane R7 |
-| xbar_clk 1 GHz, setup at SS | slack >= 0 | met in the top's sign-off (flow's extraction: +63.1 ps) | top R26 |
-| hold at SS, TT, FF, both modes | met | lane +7.6 ps, top +13.3 ps (sign-off, SS, TT and FF); flat timing of both levels meets both modes at all three corners (least hold +7.6 ps in func and in shift mode, both at FF) | lane R7, top R26, `runs/route_top_outline.rst` |
-| hold buffers | < 8% lane, < 10% top | lane 2.28% (1,371); top 5.10% (2,136), target scripts on the final databases | lane R7, top R26 |
-| SLVT share | <= 25% | lane 0.82%, top 2.87% | lane R7, top R26 |
-| static IR drop | 0.6% lane, 2.4% top | lane 0.22%; top 1.74% on VDD, 1.75% on VSS (sign-off, at the workload's power at TT) | lane R7, top R26 |
-| power at TT, sustained workload | (reported) | lane 3.93 mW (clock 1.27 mW, leakage 0.01 mW); top 98.5 mW with the eight lanes at 3.93 mW each (sign-off's power check), in which the SRAM figures (1.5 mW a register file, 3 mW a capture buffer, and their Liberty energy) are estimates | lane R7, top R26 |
-| cells | about 22,000 a lane, 15,000 top | 18,524 a lane at W = 6 (the nearest accepted W); 13,757 top plus 22 SRAMs (sign-off's size check) | release 1.0, commit aa0e617 |
+| xbar_clk 1 GHz, setup at SS | slack >= 0 | +15.6 ps (sign-off's timing reports; flow's extraction +12.5 ps) | top R28b |
+| hold at SS, TT, FF, both modes | met | lane +7.6 ps, top +13.0 ps (sign-off, SS, TT and FF); flat timing of both levels meets both modes at all three corners (least hold +7.6 ps in func, +3.3 ps in shift mode, both at FF) | lane R7, top R28b, `runs/route_top_outline.rst` |
+| hold buffers | < 8% lane, < 10% top | lane 2.28% (1,371); top 7.19% (3,717), target scripts on the final databases | lane R7, top R28b |
+| SLVT share | <= 25% | lane 0.82%, top 2.17% | lane R7, top R28b |
+| static IR drop | 0.6% lane, 2.4% top | lane 0.22%; top 1.72% on VDD, 1.71% on VSS (sign-off, at the workload's power at TT) | lane R7, top R28b |
+| power at TT, sustained workload | (reported) | lane 3.92 mW (clock 1.27 mW, leakage 0.01 mW); top 98.9 mW with the eight lanes at 3.92 mW each (sign-off's power check, run with levels and drop after the whole run), in which the SRAM figures (1.5 mW a register file, 3 mW a capture buffer, and their Liberty energy) are estimates | lane R7, top R28b |
+| cells | about 22,000 a lane, 15,000 top | 18,524 a lane at W = 6 (the nearest accepted W); 14,233 top plus 22 SRAMs (sign-off's size check) | lane R7, top R28b, commit c463372 |
 | drain of a 12,288-bit snapshot | <= 208 cycles | 206 | bench workload |
-| utilization | 54% lane, 52% top | lane 53.7%, top 51.9%, both at the scan swap | lane R7, top R26 |
-| clock trees at SS | swp_clk 595 ps, 100 ps skew over both levels; lane_clk about 250 ps; xbar_clk 350 ps, 80 ps | swp_clk 553.7 ps mean, 34.5 ps skew over both levels; lane_clk 272.6 ps mean, 16.7 ps skew; xbar_clk 271.2 ps, 2.1 ps skew (target scripts on the final databases, wires estimated from placement, no derates) | lane R7, top R26 |
+| utilization | 54% lane, 52% top | lane 53.7%, top 52.1%, both at the scan swap | lane R7, top R28b |
+| clock trees at SS | swp_clk 595 ps, 100 ps skew over both levels; lane_clk about 250 ps; xbar_clk 350 ps, 80 ps | swp_clk 551.4 ps mean, 34.4 ps skew over both levels; lane_clk 272.6 ps mean, 16.7 ps skew; xbar_clk 263.0 ps, 1.9 ps skew (target scripts on the final databases, wires estimated from placement, no derates) | lane R7, top R28b |
 | outline | about 3:1 | 454.0 x 169.6 um (2.68:1) | top F2 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | top 99.8% / 98.6%, 29 of 30, 20 of 20; lane 99.0% / 96.9%, 29 of 30, 18 of 20 | bench with 12 runs |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | top 99.7% / 98.3%, 29 of 30, 20 of 20; lane 99.0% / 96.9%, 29 of 30, 18 of 20 | bench with 12 runs, whole runs at commit c463372 |
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench with mutants at both levels, the lane through global placement with its checks, equivalence of that netlist with the RTL, the floorplan check, the pin-buffer and cluster-net checks' bad cases, and the early sign-off check of both levels. It takes 31 to 36 minutes on the current machine against an aim of 20, most of it the top's shift-mode timing audit in one single-threaded process (`runs/ci_time.rst`) |
+| `make ci` | the test command: testbench with mutants at both levels, the lane through global placement with its checks, equivalence of that netlist with the RTL, the floorplan check, the pin-buffer and cluster-net checks' bad cases, and the early sign-off check of both levels. It takes 31 to 36 minutes on the current machine (30.6 minutes on commit c463372) against an aim of 20, most of it the top's shift-mode timing audit in one single-threaded process (`runs/ci_time.rst`) |
 | `make` | synthesis, floorplan, scan, placement and reports of both levels from the committed files |
 | `make own-checks`, `make test-own-checks` | the scan shift simulation, the four-state reset check, the lane pins' buffers, the top's cluster-port nets and the access to the register files' pins (`make check-pin-access`), and the refusal of bad inputs by the first four |
 | `make signoff` | every level from the committed files to GDS, the lane's sign-off beside the top's layout and then the top's sign-off, the target scripts (`make targets`: utilization, hold-buffer and SLVT shares, cells, clock figures, flat timing at SS, TT and FF), the project's own checks and the views |
