@@ -35,7 +35,7 @@ on R28b (at commit c463372, 4 h 10 min) gives SIGNOFF FAIL: 26 checks pass,
 among them routing with no marker, DRC, LVS, slack, corners, power, drop,
 the timing audits and the function checks; parasitics and electrical stay
 open, as `tool:` rows at the abutted cluster ports (see below); and levels
-failed, because that run was started by hand 5 s before the lane's whole
+failed, because that run started outside `make signoff`, 5 s before the lane's whole
 run, with no lane verdict yet in its build folder (`make signoff` starts
 the top's sign-off only after the lane's has ended). For the same reason its
 power check counted the lanes with no power. A run of levels, power and
