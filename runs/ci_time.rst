@@ -115,3 +115,6 @@ cycle, the new bench and the top's delay-cell setting) with an empty HOME
 passed in 30.6 minutes (1,833 s, 19:50 to 20:21 UTC), beside the top's
 whole sign-off run, whose two remaining timing audits (one process each)
 were then the only other busy processes.
+A CI run in a clean clone of commit 1911a18, which changes only records
+and documents after c463372, passed in 35.8 minutes (2,147 s) on an
+otherwise idle machine.
