@@ -16,7 +16,8 @@ module sce_cfg_source (
     LAUNCH,
     REQUEST,
     RELEASE,
-    FINISH
+    FINISH,
+    CLOSE
   } state_t;
 
   state_t     state;
@@ -108,9 +109,19 @@ module sce_cfg_source (
           end
         end
 
-        // One more cycle lets the abort rule see a reset that cleared the
-        // last byte while the synchronized acknowledge was still high.
+        // A target reset can clear the last byte at any time after it
+        // reaches the target's port, and nothing orders the target's paths
+        // against the observer's. The constraints bound the path from the
+        // reset port to the observer at 1000 ps, below one apb_clk period,
+        // so a reset that cleared the byte taken at edge e has reached the
+        // observer before edge e+1, target_ready has fallen at e+1, and the
+        // abort rule acts at e+2. FINISH and CLOSE hold the requester busy
+        // until then, whatever the order of those paths.
         FINISH: begin
+          state <= CLOSE;
+        end
+
+        CLOSE: begin
           state <= IDLE;
           done <= 1'b1;
         end

@@ -35,12 +35,12 @@ module sce_collector
     assign ready[c+4] = pair_ready[2*c+1];
   end
 
-  logic [7:0]  load_3;
+  logic [1:0]  load_3;
   logic [7:0]  start_3;
-  logic [5:0]  load_2;
+  logic [1:0]  load_2;
   logic [5:0]  start_2;
   logic [5:0]  ready_2;
-  logic [3:0]  load_1;
+  logic [1:0]  load_1;
   logic [3:0]  start_1;
   logic [3:0]  ready_1;
   logic [1:0]  load_0;
@@ -60,7 +60,7 @@ module sce_collector
   sce_collector_column #(.COLUMN(3)) u_column_3 (
     .clk        (clk),
     .rst_n      (rst_n),
-    .load_in    (pair_load),
+    .load_in    (pair_load[7:6]),
     .start_in   (pair_start),
     .ready_in   ({rb_ready[7], rb_ready[3], ready_2}),
     .load_q     (load_3),
@@ -83,7 +83,7 @@ module sce_collector
   sce_collector_column #(.COLUMN(2)) u_column_2 (
     .clk        (clk),
     .rst_n      (rst_n),
-    .load_in    (load_3[5:0]),
+    .load_in    (pair_load[5:4]),
     .start_in   (start_3[5:0]),
     .ready_in   ({rb_ready[6], rb_ready[2], ready_1}),
     .load_q     (load_2),
@@ -106,7 +106,7 @@ module sce_collector
   sce_collector_column #(.COLUMN(1)) u_column_1 (
     .clk        (clk),
     .rst_n      (rst_n),
-    .load_in    (load_2[3:0]),
+    .load_in    (pair_load[3:2]),
     .start_in   (start_2[3:0]),
     .ready_in   ({rb_ready[5], rb_ready[1], ready_0}),
     .load_q     (load_1),
@@ -130,7 +130,7 @@ module sce_collector
   sce_collector_column #(.COLUMN(0)) u_column_0 (
     .clk        (clk),
     .rst_n      (rst_n),
-    .load_in    (load_1[1:0]),
+    .load_in    (pair_load[1:0]),
     .start_in   (start_1[1:0]),
     .ready_in   ({rb_ready[4], rb_ready[0]}),
     .load_q     (load_0),
@@ -151,8 +151,11 @@ module sce_collector
   );
 
   // lane control taps
-  assign rb_load = {load_3[7], load_2[5], load_1[3], load_0[1],
-                    load_3[6], load_2[4], load_1[2], load_0[0]};
+  // Every lane takes rb_load one register after the sweeper, so all ready
+  // enabled lanes are loaded in the same cycle; rb_start is staggered by
+  // one register per column, as the timetable counts.
+  assign rb_load = {load_3[1], load_2[1], load_1[1], load_0[1],
+                    load_3[0], load_2[0], load_1[0], load_0[0]};
   assign rb_start = {start_3[7], start_2[5], start_1[3], start_0[1],
                      start_3[6], start_2[4], start_1[2], start_0[0]};
 

@@ -4,10 +4,10 @@ module sce_collector_column #(
   input  logic                  clk,
   input  logic                  rst_n,
 
-  input  logic [2*COLUMN+1:0]   load_in,
+  input  logic [1:0]            load_in,
   input  logic [2*COLUMN+1:0]   start_in,
   input  logic [2*COLUMN+1:0]   ready_in,
-  output logic [2*COLUMN+1:0]   load_q,
+  output logic [1:0]            load_q,
   output logic [2*COLUMN+1:0]   start_q,
   output logic [2*COLUMN+1:0]   ready_q,
 
@@ -26,6 +26,9 @@ module sce_collector_column #(
 );
 
   // lane control and ready
+  // load_in is this column's own pair, straight from the sweeper, so that
+  // every column loads its lanes in the same cycle. start_in and ready_in
+  // pass one register per column, as the timetable counts.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_q <= '0;
