@@ -141,6 +141,40 @@ OpenSTA. The router's own timer measures other clock arrivals, so a file
 written there named other reference pins, and the lane's worst setup slack
 in func mode read 9.602 ps in OpenSTA instead of 9.063 ps.
 
+Because the session is at the slow corner, each resolved SDC holds the slow
+corner's bounds on ``wp_hit``, which the constraints scale by corner. A top
+timed at FF with its file meets ``set_min_delay 438`` on every ``wp_hit``
+bit, where the constraints that the layout was built to set 244.5 ps, and
+shows hold failures that are not real. At TT and FF the figures below must
+replace those of the file. The top's are the bounds of the section Timing
+exceptions. The lane's minimum output delay on ``wp_hit`` is its mean
+``lane_clk`` arrival less the cluster's scaled capture, from the means of
+lane R7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - constraint on ``wp_hit``
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - top
+     - ``set_max_delay``
+     - 818.8
+     - 741.8
+     - 698.9
+   * - top
+     - ``set_min_delay``
+     - 438.0
+     - 317.6
+     - 244.5
+   * - lane
+     - minimum output delay
+     - -158.7
+     - -115.3
+     - -85.1
+
 The scan list gives each chain's ports, clock domain, length and inversion.
 Every chain is traced from ``scan_out`` back to ``scan_in`` through the
 netlist, across buffers, inverters and, at the top, through a lane's own
@@ -356,8 +390,8 @@ domain is given in the Specification, section Resets.
        The lanes' ``lane_clk`` sides go on capturing and counting overruns,
        and ``wp_hit`` is not affected. A lane reset during this reset keeps
        the lane disarmed until ``swp_rst_n`` is released. APB accesses to the
-       engine's registers end with ``apb_pslverr``, while the lane registers
-       stay accessible.
+       engine's ``swp_clk`` registers end with ``apb_pslverr``, and ``ID``
+       reads normally. The lane registers stay accessible.
    * - ``apb_rst_n``
      - Ends the handshakes in flight, and a write in flight may or may not
        take effect. Registers in every other domain keep their values, and

@@ -212,8 +212,7 @@ and these ports on its spine edge:
      - ``lane_clk``, held
      - read byte, stable while ``cfg_ack`` is high
 
-Every lane output is driven by a register. ``scan_out`` is driven low in the
-RTL and is connected to the chains when they are stitched.
+Every lane output except ``scan_out`` is driven by a register.
 
 Capture
 -------
@@ -313,11 +312,13 @@ Snapshot stream
 The sweeper starts a snapshot when the bucket table is cleared, a capture
 buffer is free, the lanes of the previous snapshot have shifted out, at least
 one enabled lane is ready, and either every enabled lane is ready or the sweep
-timeout has expired. The timeout counts swp_clk cycles from the first cycle in
-which an enabled lane was ready and no snapshot could start for want of
-lanes. In the start cycle the sweeper sends ``rb_load`` to every enabled lane
-that it sees ready; these are the snapshot's loaded lanes. Lanes that are
-disabled, in reset or not ready are absent.
+timeout has expired. The timeout counts ``swp_clk`` cycles from the first
+cycle in which an enabled lane is ready and every other start condition
+holds. The count restarts from zero when a snapshot starts or when no enabled
+lane is ready, so a ``LANE_ENABLE`` write that leaves an enabled lane ready
+does not restart it. In the start cycle the sweeper sends ``rb_load`` to
+every enabled lane that it sees ready; these are the snapshot's loaded lanes.
+Lanes that are disabled, in reset or not ready are absent.
 
 The snapshot is a sequence of 64-bit words: the header, 25 words of each
 loaded lane that delivers its chain, and the closing word. Lanes are drained
@@ -559,8 +560,9 @@ still be refused with ``apb_pslverr``. A refused access has no effect. A write
 cut by a reset may or may not have taken effect. A write cut by a reset of its
 own domain leaves the written value or the reset value, because the reset
 clears what landed before it. An APB reset ends the handshakes in flight, and
-a write in flight may or may not take effect. The first transfer whose setup
-phase follows the end of the APB reset completes normally.
+a write in flight may or may not take effect. A transfer whose setup phase
+begins on or after the third rising edge of ``apb_clk`` after ``apb_rst_n``
+rises completes normally.
 
 Where requests meet
 -------------------
@@ -618,9 +620,10 @@ rising edge after it.
        value. A snapshot in flight keeps its loaded lanes and delivers them
    * - ``SWEEP_TIMEOUT`` write while the timeout counts
      - the new value is compared from the cycle in which the write lands with
-       the cycles already counted, and the count is not restarted. A value at
-       or below the count lets the snapshot start at once, and a larger one
-       ends the wait when the count reaches it
+       the cycles already counted, and the count is not restarted. A nonzero
+       value at or below the count lets the snapshot start at once, a larger
+       one ends the wait when the count reaches it, and 0 waits for every
+       enabled lane
    * - sweep timeout expiring in the cycle in which another enabled lane
        becomes ready
      - that lane is loaded in this snapshot or left ready for the next one
@@ -655,8 +658,10 @@ rising edge after it.
        cycles either outcome, a read then returning the value from before
        the reset (APB behaviour)
    * - lane reset of one ``lane_clk`` cycle during a lane write
-     - ``apb_pslverr``. The register holds the written value or its reset
-       value, never the value from before the write
+     - ``apb_pslverr``, or either outcome if the pulse falls within the last
+       three ``apb_clk`` cycles (APB behaviour). The register holds the
+       written value or its reset value, never the value from before the
+       write
    * - access whose setup phase lies in the first three ``apb_clk`` cycles
        after a domain's reset port rises
      - completes normally, or ends with ``apb_pslverr`` and no effect (order
@@ -688,5 +693,7 @@ In shift mode (``scan_mode`` = 1, ``scan_en`` = 1) every domain runs on
 ``scan_clk``. ``scan_in[2N]`` and ``scan_out[2N]`` are lane N's lane_clk
 chain, ``scan_in[2N+1]`` and ``scan_out[2N+1]`` its swp_clk chain, and bits
 16 to 19 are the engine's chains (two in swp_clk, then xbar_clk and apb_clk).
+In the RTL every ``scan_out`` bit is driven low, and the chains are connected
+to them when they are stitched.
 ``scan_mode`` and ``scan_en`` change only while every functional domain is in
 reset.

@@ -111,11 +111,14 @@ Sweeper
 The sweeper starts a snapshot when the bucket table has been cleared, a
 capture buffer is free, the previous snapshot's lanes have shifted out, and
 either every enabled lane is ready or the sweep timeout has expired. The
-timeout (``SWEEP_TIMEOUT``) runs from the first cycle in which an enabled lane
-was ready while no snapshot could start for want of lanes. In the start cycle
-every ready enabled lane receives ``rb_load``. A lane that is disabled, in
-reset or not ready is absent from the snapshot. With a nonzero timeout, one
-lane held in reset cannot stall the others for longer than the timeout.
+timeout (``SWEEP_TIMEOUT``) counts ``swp_clk`` cycles from the first cycle in
+which an enabled lane is ready and the other start conditions hold. It
+restarts from zero when a snapshot starts or when no enabled lane is ready,
+so a write to ``LANE_ENABLE`` that leaves an enabled lane ready does not
+restart it. In the start cycle every ready enabled lane receives
+``rb_load``. A lane that is disabled, in reset or not ready is absent from
+the snapshot. With a nonzero timeout, one lane held in reset cannot stall the
+others for longer than the timeout.
 
 Lanes are drained east column first, in the order 3, 7, 2, 6, 1, 5, 0, 4, on
 a fixed timetable. The next lane is started 25 + L(N) - L(M) cycles after
