@@ -40,7 +40,7 @@ set_max_delay 2000 -ignore_clock_latency -through $lane_answer_pins
 set_false_path -hold -through $lane_answer_pins
 
 # resets
-# Every reset asserts asynchronously at its domain's reset synchronizer and at the APB block's observer. The top spends 1000 ps from its ports to its own synchronizers, and 850 ps to the lane pins, where the lane adds 300 ps.
+# Every reset asserts asynchronously at its domain's reset synchronizer and at the APB block's observer. The top spends 1000 ps from its ports to its own synchronizers, and 850 ps to the lane pins, where the lane adds 300 ps. The link requesters stay busy for two apb_clk cycles after the last byte, which covers a reset that cleared that byte only while the observer's 1000 ps stay below one apb_clk period.
 set top_reset_cells [get_cells {u_swp_reset_sync.stage* u_xbar_reset_sync.stage* u_apb_reset_sync.stage* u_apb.target*.u_source.u_observer.stage*}]
 set reset_ports [get_ports {swp_rst_n xbar_rst_n apb_rst_n lane_rst_n_*}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports -to $top_reset_cells
