@@ -249,7 +249,7 @@ ci-equivalence: ci-lane
 	$(MAKE) equivalence-lane EQ_LANE_NETLIST=$(LANE)/$(LANE_PLACED).v
 
 ci: ci-function-lane ci-function-top ci-lane ci-equivalence test-check-floorplan test-layout-hooks \
-	test-check-pin-buffers test-check-cluster-nets ci-early
+	test-check-pin-buffers test-check-cluster-nets test-link-abort ci-early
 
 # Every level from committed files to GDS and sign-off, then the target
 # scripts on the final databases. The lane is made first, in a make call of

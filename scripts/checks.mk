@@ -10,7 +10,7 @@ CHECKS := $(BUILD)/checks
 CASES := tests/cases
 
 .PHONY: scan-shift scan-shift-lane scan-shift-top test-scan-shift four-state test-four-state own-checks test-own-checks check-pin-access \
-	check-pin-buffers test-check-pin-buffers check-cluster-nets test-check-cluster-nets
+	check-pin-buffers test-check-pin-buffers check-cluster-nets test-check-cluster-nets test-link-abort
 
 scan-shift-lane: $(LANE)/$(SCAN_STAGE).v $(LANE)/scan_chains.txt
 	$(SCAN_SHIFT) --level lane --netlist $(LANE)/$(SCAN_STAGE).v --chains $(LANE)/scan_chains.txt \
@@ -72,9 +72,33 @@ test-check-cluster-nets: scripts/check_cluster_nets.py
 check-pin-access: $(TOP)/6_final.odb scripts/check_pin_access.tcl
 	env FLOW_DIR=$(CURDIR)/flow LEVEL=top DATABASE=$(TOP)/6_final.odb $(LAYOUT_TOOL) -exit scripts/check_pin_access.tcl
 
+# Reads of the engine and of a lane are cut by the target's reset around
+# their last byte, with every reset, observer and link path at zero, half and
+# all of its bound. A requester that ends a read one cycle after its last
+# byte must be refused.
+LINK_ABORT := $(CHECKS)/link_abort
+LINK_ABORT_EARLY := $(LINK_ABORT)/early_done
+
+test-link-abort:
+	@mkdir -p $(LINK_ABORT)
+	@$(call sim_command,tests/link_abort/files.f,link_abort_tb) > $(LINK_ABORT)/rtl.log 2>&1 || \
+		{ tail -n 30 $(LINK_ABORT)/rtl.log; echo "link abort: failed, see $(LINK_ABORT)/rtl.log"; exit 1; }
+	@grep "^link abort: " $(LINK_ABORT)/rtl.log
+	@grep -q "^link abort: PASS" $(LINK_ABORT)/rtl.log
+	rm -rf $(LINK_ABORT_EARLY)
+	mkdir -p $(LINK_ABORT_EARLY)
+	cp -r rtl $(LINK_ABORT_EARLY)/
+	patch -s -p1 -d $(LINK_ABORT_EARLY) < $(CASES)/link_abort_early_done/finish.patch
+	sed 's#^rtl/#$(LINK_ABORT_EARLY)/rtl/#' tests/link_abort/files.f > $(LINK_ABORT_EARLY)/files.f
+	@if $(call sim_command,$(LINK_ABORT_EARLY)/files.f,link_abort_tb) +first_miss > $(LINK_ABORT_EARLY)/sim.log 2>&1; then \
+		echo "link abort: a requester that ends a read one cycle after its last byte passed"; exit 1; fi
+	@grep -m 1 "completed without apb_pslverr" $(LINK_ABORT_EARLY)/sim.log || \
+		{ tail -n 30 $(LINK_ABORT_EARLY)/sim.log; echo "link abort: the bad case failed for another reason"; exit 1; }
+	@echo "link abort: bad case refused as expected"
+
 own-checks: scan-shift four-state check-floorplan check-pin-buffers check-cluster-nets check-pin-access
 
-test-own-checks: test-scan-shift test-four-state test-targets test-check-pin-buffers test-check-cluster-nets
+test-own-checks: test-scan-shift test-four-state test-targets test-check-pin-buffers test-check-cluster-nets test-link-abort
 
 # targets that the sign-off command does not measure
 TARGETS := python3 scripts/targets.py
