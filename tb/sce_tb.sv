@@ -549,6 +549,7 @@ module sce_tb;
   bit [7:0]    enable_mask;
   int          expect_loaded = -1;
   bit          expect_all_delivered;
+  bit          expect_agreement;
   int          disagree_seen;
   int          agree_seen;
   int          last_loaded;
@@ -715,6 +716,19 @@ module sce_tb;
           miss($sformatf("snapshot %0d line %0d is %032h, the model gives %032h", number, i, snapshot_lines[i], model_lines[i]));
           break;
         end
+      end
+    end
+
+    // one strobe number in every delivered lane
+    if (expect_agreement) begin
+      string numbers = "";
+      bit    split = 1'b0;
+      foreach (delivered[i]) begin
+        numbers = {numbers, $sformatf(" %0d:%0d", delivered[i].lane, delivered[i].strobe_number())};
+        split |= delivered[i].strobe_number() != delivered[0].strobe_number();
+      end
+      if (split || words[count - 1][8]) begin
+        miss($sformatf("snapshot %0d closing flag %0b, strobe numbers by lane%s", number, words[count - 1][8], numbers));
       end
     end
 
@@ -1680,6 +1694,54 @@ module sce_tb;
     for (int n = 0; n < LANES; n++) begin
       check_lane_counts(n, 1'b1);
     end
+
+    // every lane strobed faster than the drain
+    run_sustained_strobes();
+  endtask
+
+  // Lanes that are loaded together re-arm together, so under strobes that all lanes see alike
+  // every snapshot holds one strobe number. This needs equal strobe counts at the start.
+  task automatic run_sustained_strobes();
+    int      start_count;
+    realtime deadline;
+
+    for (int n = 1; n < LANES; n++) begin
+      if (strobes_seen[n] != strobes_seen[0]) begin
+        miss($sformatf("lane %0d starts with %0d strobes, lane 0 with %0d", n, strobes_seen[n], strobes_seen[0]));
+      end
+    end
+    configure(8'hFF, 16'h0);
+    expect_loaded = 8'hFF;
+    expect_all_delivered = 1'b1;
+    expect_agreement = 1'b1;
+    ready_mode = READY_HIGH;
+
+    // strobes held high from one edge on
+    lanes_periodic(1, TAP_DRIFT);
+    wait_snapshots(snapshots_done + 12, 6000.0, "sustained strobes");
+    stop_strobes();
+
+    // all lanes strobed together, 37 to 112 cycles apart
+    start_count = snapshots_done;
+    deadline = $realtime + 15000.0;
+    while (snapshots_done < start_count + 30 && $realtime < deadline) begin
+      strobe_lanes(8'hFF);
+      wait_lane_cycles(0, $urandom_range(37, 112));
+    end
+    if (snapshots_done < start_count + 30) begin
+      miss($sformatf("%0d of 30 snapshots under strobes at random intervals", snapshots_done - start_count));
+    end
+
+    // let stragglers out with a short timeout
+    expect_loaded = -1;
+    reg_write(SWEEP_TIMEOUT, 32'd64);
+    wait_quiet(600.0, 4000.0);
+    expect_all_delivered = 1'b0;
+    expect_agreement = 1'b0;
+    check_buffers_free("after the sustained strobes");
+    for (int n = 0; n < LANES; n++) begin
+      check_lane_counts(n, 1'b1);
+    end
   endtask
 
   task automatic run_lanes();
@@ -2478,6 +2540,7 @@ module sce_tb;
     enable_mask = 8'h00;
     expect_loaded = -1;
     expect_all_delivered = 1'b0;
+    expect_agreement = 1'b0;
     disagree_seen = 0;
     agree_seen = 0;
     last_loaded = 0;
@@ -2546,6 +2609,7 @@ module sce_tb;
       "watch_races": run_watch_races();
       "reset_edges": run_reset_edges();
       "reset_window": run_reset_window();
+      "sustained_strobes": run_sustained_strobes();
       default: miss({"unknown test ", test_name});
     endcase
     if (snapshot_lines.size() != 0) begin
