@@ -17,7 +17,9 @@ R39 by reading top R20's router markers against the way that each
 register-file pin is reached, R40 by reading top R21's router markers
 against the cells in the register files' pin channels, R41 by reading
 top R24's last router markers, and R42 by reading the repair logs of
-top R26, R27 and R27b.
+top R26, R27 and R27b. R43 was found by simulating sustained strobes on
+one phase, and R44 by simulating the link with the wire delays that the
+constraints allow.
 Each fix below is part of the Specification and the Interface, or of the
 constraints and layout scripts where it names them.
 
@@ -512,3 +514,31 @@ constraints and layout scripts where it names them.
        stays ahead of the hold repair.
      - top R28b (hold-buffer share 7.19%; flow setup and hold met at every
        corner and mode), top R28a (6.82% without power recovery)
+   * - R43
+     - ``rb_load`` passed one collector register per column, so the west
+       column was loaded three cycles after the east. With strobes held high
+       on one phase, lanes 0 and 4 re-armed and captured up to four
+       ``lane_clk`` edges after lane 3, and from the second snapshot on every
+       closing word flagged disagreeing strobe numbers. Delaying the east
+       taps instead would have taken the drain to 209 cycles.
+     - high
+     - Each column's load register takes its own pair of bits straight from
+       the sweeper's load register, so every ready enabled lane is loaded in
+       the same cycle, as the east column was. ``rb_start`` keeps its
+       per-column stagger, and the drain stays at 206 cycles.
+     - +test=backpressure (ends with sustained_strobes: every snapshot of
+       eight lanes with one strobe number, closing flag 0)
+   * - R44
+     - The link requester took a read's last byte while its observer's
+       registered copy of the target's reset was still high, and ended the
+       access one cycle later. A lane reset whose cleared byte reached the
+       collecting registers before the observer's copy fell, which the
+       constraints allow since they order none of these paths, completed the
+       read normally with byte 3 at zero.
+     - high
+     - Every requester stays busy for two ``apb_clk`` cycles after the last
+       byte. The path from each reset port to the observer is bounded at
+       1000 ps, below one ``apb_clk`` period, so the abort rule sees every
+       reset that cleared the byte before the access completes.
+     - ``make test-link-abort`` (engine and lane reads with every reset,
+       observer and answer path at zero, half and all of its bound)

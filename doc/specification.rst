@@ -116,7 +116,9 @@ which an enabled lane is ready and the other start conditions hold. It
 restarts from zero when a snapshot starts or when no enabled lane is ready,
 so a write to ``LANE_ENABLE`` that leaves an enabled lane ready does not
 restart it. In the start cycle every ready enabled lane receives
-``rb_load``. A lane that is disabled, in reset or not ready is absent from
+``rb_load``, through one register beside its column that the sweeper's load
+register drives directly, whereas ``rb_start`` passes one collector register
+per column. A lane that is disabled, in reset or not ready is absent from
 the snapshot. With a nonzero timeout, one lane held in reset cannot stall the
 others for longer than the timeout.
 

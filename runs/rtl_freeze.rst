@@ -56,12 +56,50 @@ Since the freeze, CI also runs the coverage check at both levels.
 Changes after the freeze
 ------------------------
 
-One RTL change was made after the freeze, for a failing test: the bench's
-run ``reset_window`` failed on the frozen RTL (``tb/README.rst``, section
-Misses). The APB block's link requester (``rtl/sce_cfg_source.sv``) now
-stays busy for one more ``apb_clk`` cycle after the last byte of an
-access, in a state of its own, so that its abort rule sees a lane reset
-that cleared that byte. The bench's ``reset_edges`` run ends with the same
-sweep, so that sign-off's bench covers the case; it fails once on the
-frozen RTL and passes on the change. The lane's RTL is unchanged, and its
-bench, which also simulates the APB block, was run again.
+Three RTL changes were made after the freeze, each for a failing test. The
+lane's RTL is unchanged by all three, and its bench, which also simulates
+the APB block, was run again after each.
+
+**Link requester, one closing cycle (commit eca2872).** The bench's run
+``reset_window`` failed on the frozen RTL (commit b28cbda). A lane reset
+within the last three ``apb_clk`` cycles of a lane read let the read
+complete without ``apb_pslverr`` with byte 3 at zero (simulator, seed 1)::
+
+   MISS at 3199.300 ns: a read completed without apb_pslverr returned 00ad3f5f, expected 6bad3f5f from before the reset
+   BENCH FAIL reset_window: 4 misses
+
+The requester (``rtl/sce_cfg_source.sv``) went idle on the edge after it
+took the last byte, before the registered copy of its reset observer fell,
+so its abort rule never saw the reset. It then stayed busy for one more
+cycle after the last byte. ``reset_edges`` ends with the same sweep, so that
+sign-off's bench covers it.
+
+**Link requester, two closing cycles (commit c42d590).** The one closing
+cycle held only while the observer's copy fell no later than the edge that
+took the cleared byte, and nothing in the constraints orders the observer's
+path against the target's reset and answer paths. ``make test-link-abort``
+reads a register of the engine and of one lane through the APB block with
+every such path at zero, half and all of its bound. On the RTL before the
+change it fails 1,052 of 269,568 reads, each with byte 3 at zero and the
+observer's path longer than the target's::
+
+   lane 0, apb_clk 10000 ps, phase 312 ps, ... observer 1000 ps, reset 0 ps, data 0 ps, reset port 1000 ps before the last byte's edge: a read completed without apb_pslverr returned 00402223, expected cd402223
+
+Every requester now stays busy for two cycles after the last byte. Since
+the port-to-observer path is bounded at 1000 ps, below one ``apb_clk``
+period, the abort rule sees every reset that cleared that byte. The test
+passes all 269,568 reads on the change.
+
+**Load of every lane in the start cycle (commit c42d590).** ``rb_load``
+passed one collector register per column, so the west column was loaded
+three cycles after the east. The run ``sustained_strobes`` (at the end of
+``backpressure``) strobes every lane in every ``lane_clk`` cycle and then
+at random intervals, and requires one strobe number in every snapshot. On
+the RTL before the change it fails in both simulators (seed 1)::
+
+   MISS at 1392.106 ns: snapshot 1 closing flag 1, strobe numbers by lane 3:19 7:19 2:21 6:21 1:22 5:22 0:23 4:23
+   BENCH FAIL sustained_strobes: 14 misses
+
+Each column's load register now takes its own bits straight from the
+sweeper, so every lane is loaded one register after the sweeper, as the
+east column was. The drain stays at 206 cycles, and the run passes.
