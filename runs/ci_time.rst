@@ -118,3 +118,11 @@ were then the only other busy processes.
 A CI run in a clean clone of commit 1911a18, which changes only records
 and documents after c463372, passed in 35.8 minutes (2,147 s) on an
 otherwise idle machine.
+
+The machine was replaced again before commit e880536 (the load of every
+lane in the start cycle, the link requester's two closing cycles and their
+tests). A CI run in a clean clone of that commit with an empty HOME passed
+in 7.4 minutes (445 s, 06:21 to 06:28 UTC), beside the top's whole sign-off
+run, whose two timing audits at SS were then running. The top's early
+check, shift-mode audit included, took about 6 minutes of it. The 20-minute
+aim is met on this machine.

@@ -86,10 +86,10 @@ column says otherwise. The hand-off views of release 1.0 are R16's;
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench with mutants at both levels, the lane through global placement with its checks, equivalence of that netlist with the RTL, the floorplan check, the pin-buffer and cluster-net checks' bad cases, the configuration-link reset test, and the early sign-off check of both levels. It takes 31 to 36 minutes on the current machine (30.6 minutes on commit c463372) against an aim of 20, most of it the top's shift-mode timing audit in one single-threaded process (`runs/ci_time.rst`) |
+| `make ci` | the test command: testbench with mutants at both levels, the lane through global placement with its checks, equivalence of that netlist with the RTL, the floorplan check, the pin-buffer and cluster-net checks' bad cases, the configuration-link reset test, and the early sign-off check of both levels. It took 7.4 minutes on the current machine (commit e880536) against an aim of 20 (`runs/ci_time.rst`) |
 | `make` | synthesis, floorplan, scan, placement and reports of both levels from the committed files |
 | `make own-checks`, `make test-own-checks` | the scan shift simulation, the four-state reset check, the lane pins' buffers, the top's cluster-port nets and the access to the register files' pins (`make check-pin-access`), and the refusal of bad inputs by the first four; the second also runs `make test-link-abort` |
-| `make test-link-abort` | the configuration-link reset test in `tests/link_abort/`. The APB block reads a register of the engine (`swp_clk`) and of one lane (`lane_clk`), and the target's reset port falls between 4.5 ns before and 1 ns after the edge that takes the last byte, in steps of 125 ps, or at seven points around one `apb_clk` period after it. The sweep covers both `apb_clk` periods (10 and 2.5 ns), eight target clock phases, and the observer, reset, request and answer paths at zero, half and all of their bounds in the constraints, 269,568 reads in about 35 s. Every read must end with `apb_pslverr` and zero data or return the whole value, and each target and period must have reads whose last byte was taken after the reset had cleared it. A copy of the RTL whose requester ends a read one cycle after its last byte must be refused |
+| `make test-link-abort` | the configuration-link reset test (`tests/link_abort/`). The APB block reads a register of the engine and of one lane while the target's reset port falls around the edge that takes the last byte, over both `apb_clk` periods (10 and 2.5 ns), eight target clock phases, and every observer, reset, request and answer path at zero, half and all of its bound in the constraints (269,568 reads, about 35 s). Every read must end with `apb_pslverr` and zero data or return the whole value. A copy of the RTL whose requester ends a read one cycle after its last byte must be refused |
 | `make signoff` | every level from the committed files to GDS, the lane's sign-off beside the top's layout and then the top's sign-off, the target scripts (`make targets`: utilization, hold-buffer and SLVT shares, cells, clock figures, flat timing at SS, TT and FF), the project's own checks and the views |
 | `make views` | the hand-off views of both levels into `build/views` (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, pin orders, scan chain tables); see `doc/integration.rst` |
 | `make check-constraints`, `make test-check-constraints` | each level's constraints in both modes: no unconstrained endpoint and no object list that matches nothing, and the refusal of a bad case |
