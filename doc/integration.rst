@@ -119,14 +119,15 @@ Clocks) and what timing repair made of them. Top R20 (flow at commit
 c9f3946) builds the xbar_clk tree in SLVT, and top R26 (flow at commit
 58eea69) keeps the router's vias off the register files' pins and its
 repairs to the limits, and stands the capture buffers one M4 track apart.
-Top R28b (flow at commit c463372) carries the RTL change of the APB
-block's link requester and lets the top's hold repairs use the delay
-cells. ``make views`` on lane R7 and top R28b made the current views, with
-the lane's shift-mode timing models among them
-(``sce_lane_shift_<corner>.lib``), and each resolved SDC gave the same
-slack in the plain timer as in the session that wrote it: lane as above,
-top func setup 16.187 ps and hold 36.167 ps, top shift 402.396 and
-36.425 ps.
+Top R28b (flow at commit c463372) lets the top's hold repairs use the
+delay cells. Top R29 (the same flow, RTL at commit c42d590) carries the
+RTL changes that load every lane in the start cycle and hold the link
+requesters busy for two cycles after the last byte. ``make views`` on lane
+R7 and top R29 (commit e880536) made the current views, with the lane's
+shift-mode timing models among them (``sce_lane_shift_<corner>.lib``), and
+each resolved SDC gave the same slack in the plain timer as in the session
+that wrote it: lane as above, top func setup 30.469 ps and hold 36.167 ps,
+top shift 431.957 and 39.482 ps.
 
 The project's constraints take their reference pins and the hold budget of
 ``wp_hit`` from the mean clock arrival, which the sign-off helper measures at
@@ -264,7 +265,7 @@ mode.
 Insertion is the arrival at the registers from the clock port, at SS unless
 another corner is named. Lane figures are from the whole sign-off run on lane
 R7, derates included. Top figures are from the target scripts on the final
-database of top R28b, with wires estimated from placement and no derates; the
+database of top R29, with wires estimated from placement and no derates; the
 top's sign-off run judges its clocks by its own bars.
 
 .. list-table::
@@ -292,22 +293,22 @@ top's sign-off run judges its clocks by its own bars.
      - 595 ps through both levels (345 ps to the lane pins, at most 250 ps
        inside a lane), 100 ps skew over both levels
      - mean 183.5 ps at SS, 130.9 ps at TT and 102.4 ps at FF inside a lane
-       from its pin (lane R7). Mean 569.5 ps at the top's registers and 551.4
-       ps over both levels (top R28b)
-     - 34.4 ps over both levels, 8.4 ps at the top's registers (top R28b)
+       from its pin (lane R7). Mean 564.0 ps at the top's registers and 551.3
+       ps over both levels (top R29)
+     - 43.3 ps over both levels, 15.6 ps at the top's registers (top R29)
    * - ``xbar_clk``
      - ``xbar_clk``, through the top's tree
      - ``scan_clk``, through the same multiplexer and tree
      - 350 ps, 80 ps skew
-     - 263.0 ps with an SLVT tree, clock mux and port buffer (top R28b;
+     - 258.5 ps with an SLVT tree, clock mux and port buffer (top R29;
        384.4 ps in RVT on R16)
-     - 1.9 ps (top R28b)
+     - 5.5 ps (top R29)
    * - ``apb_clk``
      - ``apb_clk``, through the top's tree
      - ``scan_clk``, through the same multiplexer and tree
      - none
-     - 262.7 ps (top R28b)
-     - 2.0 ps (top R28b)
+     - 266.3 ps (top R29)
+     - 2.5 ps (top R29)
    * - lane ``scan_clk`` pins
      - held low
      - ``scan_clk``, on a branch of its own that timing repair leaves alone
@@ -408,12 +409,14 @@ accesses a lane and the engine while they are in reset (Top-level testbench,
 section Resets).
 
 The run ``reset_window`` places a lane reset in each of the last cycles of
-a lane read, and ``reset_edges`` ends with the same sweep. It failed on the
-frozen RTL (Top-level testbench, section Misses): a read cut by a lane reset
-in its last three ``apb_clk`` cycles returned the bytes taken after the
-reset as zero. The APB block's link requester now stays busy for one more
-``apb_clk`` cycle after the last byte of every lane and engine access, and
-the run passes (top R28b).
+a lane read, and ``reset_edges`` ends with the same sweep. The APB block's
+link requester stays busy for two ``apb_clk`` cycles after the last byte of
+every lane and engine access. The path from each reset port to the
+requester's observer is bounded at 1000 ps, below one ``apb_clk`` period,
+so a reset that cleared the last byte ends the access with ``apb_pslverr``
+whatever the order of the observer's path and the target's reset and answer
+paths. ``make test-link-abort`` reads the engine and a lane with each of
+those paths at zero, half and all of its bound.
 
 Port budgets
 ------------
@@ -759,10 +762,10 @@ pins and each lane 0.6% inside it.
      - whole sign-off run on lane R7
    * - top
      - 2.4% from the bumps to the lane supply pins
-     - 1.72% on VDD, 1.71% on VSS (12.1 and 11.9 mV)
-     - sign-off run on top R28b, at its power on the workload at TT
+     - 1.71% on VDD, 1.64% on VSS (12.0 and 11.5 mV)
+     - whole sign-off run on top R29, at its power on the workload at TT
 
-The two levels' drops add to at most 1.94%, within the 3% of each rail.
+The two levels' drops add to at most 1.93%, within the 3% of each rail.
 
 Hold buffers
 ------------
@@ -782,9 +785,9 @@ top.
      - 1,371
      - final database of lane R7
    * - top
-     - 7.19%
-     - 3,717
-     - final database of top R28b
+     - 3.96%
+     - 1,987
+     - final database of top R29
 
 Both figures are from the target scripts on the final databases. Lane R6
 held 2,436 more cells on the tap inputs, for shift mode alone, and missed
@@ -793,7 +796,7 @@ with 11.98% (design review R32). From R24 on, the top's repairs no longer
 buffer nets over the macros and lanes, and the cell area fell by 12% on
 R24 and 19% on R26 (R20: 4.42%, 2,264 hold cells; R24: 6.62%, 3,019;
 R26: 5.10%, 2,136). From R28 on, the top's hold repairs may use the delay
-cells, which no other repair uses (design review R42).
+cells, which no other repair uses (design review R42; R28b: 7.19%, 3,717).
 
 Estimates
 ---------
@@ -804,7 +807,7 @@ Figures that rest on the items below are estimates, not sign-off figures.
   every corner. Every timing and power figure that involves them is an
   estimate: the top's slack on the match loop and at the SRAM inputs, the
   SRAM share of the top's hold buffers (950 cells on R10), and the top's
-  power (98.9 mW on R28b with the eight lanes at 3.92 mW each, 69.3 mW on
+  power (97.5 mW on R29 with the eight lanes at 3.91 mW each, 69.3 mW on
   R16 without them, 51.3 mW of it the macros', with 1.5 mW for each
   register file and 3 mW for each capture buffer) and drop.
 * The top is built and timed with the lane as its abstract (its LEF and
@@ -837,12 +840,11 @@ with ``--release``, and top R16. The top's sign-off of R16 passes its
 timing, power, drop and function checks and leaves routing, DRC and LVS
 open in the register files' pin channels. Top R26 gave SIGNOFF OPEN in a
 whole sign-off run, with only parasitics and electrical open, as ``tool:``
-rows at the abutted cluster ports. The current top, R28b, passes 26 checks
-in its whole run (routing, DRC, LVS, slack, power, drop and the timing
-audits among them), with the same two rows open; that run's levels check
-failed, since it started before the lane's run on the new RTL had a
-verdict, and passes in a run of its own afterwards. A clean rebuild from
-the committed files reproduced lane R7 and top R28b byte for byte. Every
+rows at the abutted cluster ports. The current top, R29, gives SIGNOFF
+OPEN in its whole run: 27 checks pass (levels, routing, DRC, LVS, slack,
+power, drop and the timing audits among them), with the same two rows
+open. A clean rebuild from the committed files reproduced lane R7 and top
+R29 byte for byte. Every
 open item
 stands in ``signoff/pending`` with its best figure and its cause, and the
 measured results of each run are kept in ``runs/`` (run records Release 1.0,

@@ -606,16 +606,29 @@ global-route trials of :doc:`route_top_channel`.
      - 27,572
      - 7.19%
      - :doc:`route_top_outline`
+   * - top R29
+     - as R28b, on the RTL that loads every lane in the start cycle and
+       holds the link requesters busy for two cycles after the last byte
+     - sign-off +29.7 / 0 (xbar_clk; swp_clk +42.5)
+     - sign-off +14.2 (FF)
+     - 10 tracks over the reserve, none short; 1 after the repairs'
+       reroute
+     - 9 router markers after the ECO, none at sign-off; lvs and drc pass
+     - 3,277
+     - 24,416
+     - 3.96%
+     - :doc:`route_top_outline`
 
-Top R28b is the current top, on floorplan F2g with the capture buffers one
+Top R29 is the current top, on floorplan F2g with the capture buffers one
 M4 track apart: the outline of the die-area
-goal (454.032 x 169.56 um, 76,986 um\ :sup:`2`, 52.1% top utilization), and
-the RTL with the link requester's extra cycle. Release 1.0 was cut on R16.
+goal (454.032 x 169.56 um, 76,986 um\ :sup:`2`, 51.9% top utilization), and
+the RTL of commit c42d590. Its whole sign-off run gives SIGNOFF OPEN with
+only the two ``tool:`` rows open. Release 1.0 was cut on R16.
 R26's whole sign-off run gave SIGNOFF OPEN, with only the two ``tool:``
 rows open, and a clean rebuild of commit 2e3ab1d reproduced lane R7 and top
 R26 byte for byte (:doc:`rebuild_r26`); a clean rebuild of commit c463372
 reproduced lane R7 and top R28b (:doc:`route_top_outline`, section Top
-R28).
+R28), and one of commit e880536 lane R7 and top R29 (section Top R29).
 Top R5's flat timing reads the flow's own extraction
 of the top, with the shorted wires as they are, and the lane's sign-off
 extraction, so its slack figures are not sign-off figures.

@@ -12,37 +12,30 @@ design is built in ASAP7 for 850 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 ![Routed top level](runs/images/sce_top_routed.png)
 
-The picture shows the routed top R28b (454.0 x 169.6 um): the eight lanes in
+The picture shows the routed top R29 (454.0 x 169.6 um): the eight lanes in
 two rows under the supply straps, the spine between them and the compressor
 block with its 22 SRAMs at the east end. The design is **not signed off**.
 
-**Status.** Lane R7 (flow at commit 3e8daf3) and top R28b (flow at commit
-c463372) are the current layouts. The RTL changed once after its freeze
-(commit b28cbda, `runs/rtl_freeze.rst`), for the bench's failing run
-`reset_window`: a lane read cut by a lane reset in the `apb_clk` cycle that
-took its last byte returned that byte as zero, since the APB block's link
-requester went idle on that byte before its reset observer had seen the
-reset. The requester now stays busy for one more `apb_clk` cycle after the
-last byte, and the run passes (`tb/README.rst`, section Misses). The top was
-laid out again on that RTL. R27 and R27b missed the hold-buffer share
-(14.67% and 12.25%), since R26's share had rested on a setup repair that
-no step asked for; R28a and R28b let the top's hold repairs use the delay
-cells, and give 6.82% and 7.19% (design review R42). A clean clone of
-commit c463372 with an empty build folder and HOME rebuilt lane R7 and top
-R28b byte for byte to GDS in 41 minutes. The lane's whole sign-off run on
-the new RTL gives SIGNOFF PASS in both modes. The top's whole sign-off run
-on R28b (at commit c463372, 4 h 10 min) gives SIGNOFF FAIL: 26 checks pass,
-among them routing with no marker, DRC, LVS, slack, corners, power, drop,
-the timing audits and the function checks; parasitics and electrical stay
-open, as `tool:` rows at the abutted cluster ports (see below); and levels
-failed, because that run started outside `make signoff`, 5 s before the lane's whole
-run, with no lane verdict yet in its build folder (`make signoff` starts
-the top's sign-off only after the lane's has ended). For the same reason its
-power check counted the lanes with no power. A run of levels, power and
-drop alone afterwards, on the same commit and layouts, passes all three
-and gives 98.9 mW with each lane at its own 3.92 mW. No whole top run with
-levels passing has been made on R28b, and the top is **not signed off**
-(`runs/route_top_outline.rst`, section Top R28).
+**Status.** Lane R7 (flow at commit 3e8daf3) and top R29 (flow at commit
+c463372, RTL at commit c42d590) are the current layouts. The RTL changed
+three times after its freeze, each for a failing test (`runs/rtl_freeze.rst`).
+The APB block's link requesters stay busy for two `apb_clk` cycles after
+the last byte of an access, so that a target reset that cleared that byte
+ends the access with `apb_pslverr` whatever the order of the observer's and
+the target's paths (design review R44, `make test-link-abort`). Every ready
+enabled lane takes `rb_load` in the same cycle, so that lanes strobed
+together hold one strobe number under sustained strobes (R43, bench run
+`sustained_strobes`); the drain stays at 206 cycles. The lane's RTL is
+unchanged, and the top was laid out again on the new RTL. The lane's whole
+sign-off run on that RTL gives SIGNOFF PASS in both modes. The top's whole
+sign-off run on R29 (commit e880536, 1 h 29 min, started after the lane's
+run had its verdict) gives SIGNOFF OPEN: 27 checks pass, among them levels,
+routing with no marker, DRC, LVS, slack, corners, power, drop, the timing
+audits and the function checks, and only parasitics and electrical stay
+open, as `tool:` rows at the abutted cluster ports (see below). The top is
+therefore **not signed off**. A clean clone of commit e880536 with an empty
+build folder and HOME rebuilt lane R7 and top R29 byte for byte in
+16 minutes (`runs/route_top_outline.rst`, section Top R29).
 
 The layouts since release 1.0 (commit aa0e617, lane R7 and top R16,
 `runs/release.rst`) changed only the top. Top R17 delays the top's
@@ -51,36 +44,37 @@ xbar_clk tree in SLVT, which meets its 350 ps budget (R38); R21 keeps the
 router's vias off the register files' pins (R39); R24 has the router's
 repairs buffer for the limits alone (R40); R25 repairs `scan_en`'s nets
 for Liberty's slew limit; R26 stands the two capture buffers one M4
-track apart (R41); and R28b carries the RTL change and lets the hold
-repairs use the delay cells (R42). The router's markers fell from 5,811
-(R20) to 399 (R21), 3 (R24 and R25) and none at sign-off (R26 and R28b).
-Flat timing of both levels meets setup and hold in both modes at SS, TT
-and FF. Every open item stands in `signoff/pending` with its figure and
-cause. The figures below come from lane R7 and top R28b unless the run
-column says otherwise. The hand-off views of release 1.0 are R16's;
-`doc/integration.rst` gives their figures and those of R28b's views.
+track apart (R41); R28b lets the hold repairs use the delay cells (R42);
+and R29 carries the RTL changes of R43 and R44. The router's markers fell
+from 5,811 (R20) to 399 (R21), 3 (R24 and R25) and none at sign-off (R26,
+R28b and R29). Flat timing of both levels meets setup and hold in both
+modes at SS, TT and FF. Every open item stands in `signoff/pending` with
+its figure and cause. The figures below come from lane R7 and top R29
+unless the run column says otherwise. The hand-off views of release 1.0
+are R16's; `doc/integration.rst` gives their figures and those of R29's
+views.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| lane sign-off, both modes | SIGNOFF PASS | **SIGNOFF PASS** (27 checks passed, with `--record`) on the RTL with the link requester's extra cycle; SIGNOFF PASS with `--release` on release 1.0 | lane R7: whole run at commit c463372, `runs/route_top_outline.rst`, section Top R28; release 1.0, commit aa0e617, `runs/release.rst` |
-| top sign-off, both modes | SIGNOFF PASS | not signed off: SIGNOFF FAIL in the whole run, 26 checks passed (routing with no marker, DRC, LVS, slack, corners, power, drop, the timing audits and the function checks among them); levels failed only because the run started before the lane's run had a verdict, and passes in a run of its own afterwards; parasitics and electrical open as `tool:` rows at the abutted cluster ports (see below). Release 1.0 (R16): SIGNOFF FAIL, see `runs/release.rst` | top R28b, whole run at commit c463372, `runs/route_top_outline.rst` |
-| die area | at most 7,000 um2 a lane, 77,000 um2 the die | lane 6,985.8 um2; die 76,986 um2 (454.032 x 169.56 um), both from sign-off's placement check | lane R7, top R28b |
-| swp_clk 850 MHz, setup at SS | slack >= 0 | lane +5.5 ps, top +27.2 ps (sign-off's timing reports, worst of both modes) | lane R7, top R28b |
+| lane sign-off, both modes | SIGNOFF PASS | **SIGNOFF PASS** on the current RTL (28 checks passed in the run beside the top's layout, 27 in a second run with `--record`); SIGNOFF PASS with `--release` on release 1.0 | lane R7: whole runs at commits 375ea77 and e880536, `runs/route_top_outline.rst`, section Top R29; release 1.0, commit aa0e617, `runs/release.rst` |
+| top sign-off, both modes | SIGNOFF PASS | not signed off: SIGNOFF OPEN in the whole run, 27 checks passed (levels, routing with no marker, DRC, LVS, slack, corners, power, drop, the timing audits and the function checks among them); only parasitics and electrical open, as `tool:` rows at the abutted cluster ports (see below). Release 1.0 (R16): SIGNOFF FAIL, see `runs/release.rst` | top R29, whole run at commit e880536, `runs/route_top_outline.rst` |
+| die area | at most 7,000 um2 a lane, 77,000 um2 the die | lane 6,985.8 um2; die 76,986 um2 (454.032 x 169.56 um), both from sign-off's placement check | lane R7, top R29 |
+| swp_clk 850 MHz, setup at SS | slack >= 0 | lane +5.5 ps, top +42.5 ps (sign-off's timing reports, worst of both modes) | lane R7, top R29 |
 | lane_clk 800 MHz, setup at SS | slack >= 0 | met in the lane's sign-off; lane_clk mean arrival 271.3 ps | lane R7 |
-| xbar_clk 1 GHz, setup at SS | slack >= 0 | +15.6 ps (sign-off's timing reports; flow's extraction +12.5 ps) | top R28b |
-| hold at SS, TT, FF, both modes | met | lane +7.6 ps, top +13.0 ps (sign-off, SS, TT and FF); flat timing of both levels meets both modes at all three corners (least hold +7.6 ps in func, +3.3 ps in shift mode, both at FF) | lane R7, top R28b, `runs/route_top_outline.rst` |
-| hold buffers | < 8% lane, < 10% top | lane 2.28% (1,371); top 7.19% (3,717), target scripts on the final databases | lane R7, top R28b |
-| SLVT share | <= 25% | lane 0.82%, top 2.17% | lane R7, top R28b |
-| static IR drop | 0.6% lane, 2.4% top | lane 0.22%; top 1.72% on VDD, 1.71% on VSS (sign-off, at the workload's power at TT) | lane R7, top R28b |
-| power at TT, sustained workload | (reported) | lane 3.92 mW (clock 1.27 mW, leakage 0.01 mW); top 98.9 mW with the eight lanes at 3.92 mW each (sign-off's power check, run with levels and drop after the whole run), in which the SRAM figures (1.5 mW a register file, 3 mW a capture buffer, and their Liberty energy) are estimates | lane R7, top R28b |
-| cells | about 22,000 a lane, 15,000 top | 18,524 a lane at W = 6 (the nearest accepted W); 14,233 top plus 22 SRAMs (sign-off's size check) | lane R7, top R28b, commit c463372 |
+| xbar_clk 1 GHz, setup at SS | slack >= 0 | +29.7 ps (sign-off's timing reports; flow's extraction +24.7 ps) | top R29 |
+| hold at SS, TT, FF, both modes | met | lane +7.6 ps, top +14.2 ps (sign-off, SS, TT and FF); flat timing of both levels meets both modes at all three corners (least hold +7.6 ps in func, +6.4 ps in shift mode, both at FF) | lane R7, top R29, `runs/route_top_outline.rst` |
+| hold buffers | < 8% lane, < 10% top | lane 2.28% (1,371); top 3.96% (1,987), target scripts on the final databases | lane R7, top R29 |
+| SLVT share | <= 25% | lane 0.82%, top 1.44% | lane R7, top R29 |
+| static IR drop | 0.6% lane, 2.4% top | lane 0.22%; top 1.71% on VDD, 1.64% on VSS (sign-off, at the workload's power at TT) | lane R7, top R29 |
+| power at TT, sustained workload | (reported) | lane 3.91 mW (clock 1.27 mW, leakage 0.01 mW); top 97.5 mW with the eight lanes at 3.91 mW each (sign-off's power check in the whole runs), in which the SRAM figures (1.5 mW a register file, 3 mW a capture buffer, and their Liberty energy) are estimates | lane R7, top R29 |
+| cells | about 22,000 a lane, 15,000 top | 18,524 a lane at W = 6 (the nearest accepted W); 13,836 top plus 22 SRAMs (sign-off's size check) | lane R7, top R29, commit e880536 |
 | drain of a 12,288-bit snapshot | <= 208 cycles | 206 | bench workload |
-| utilization | 54% lane, 52% top | lane 53.7%, top 52.1%, both at the scan swap | lane R7, top R28b |
-| clock trees at SS | swp_clk 595 ps, 100 ps skew over both levels; lane_clk about 250 ps; xbar_clk 350 ps, 80 ps | swp_clk 551.4 ps mean, 34.4 ps skew over both levels; lane_clk 272.6 ps mean, 16.7 ps skew; xbar_clk 263.0 ps, 1.9 ps skew (target scripts on the final databases, wires estimated from placement, no derates) | lane R7, top R28b |
+| utilization | 54% lane, 52% top | lane 53.7%, top 51.9%, both at the scan swap | lane R7, top R29 |
+| clock trees at SS | swp_clk 595 ps, 100 ps skew over both levels; lane_clk about 250 ps; xbar_clk 350 ps, 80 ps | swp_clk 551.3 ps mean, 43.3 ps skew over both levels; lane_clk 272.6 ps mean, 16.7 ps skew; xbar_clk 258.5 ps, 5.5 ps skew (target scripts on the final databases, wires estimated from placement, no derates) | lane R7, top R29 |
 | outline | about 3:1 | 454.0 x 169.6 um (2.68:1) | top F2 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | top 99.7% / 98.3%, 29 of 30, 20 of 20; lane 99.0% / 96.9%, 29 of 30, 18 of 20 | bench with 12 runs, whole runs at commit c463372 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | top 99.7% / 98.3%, 29 of 30, 20 of 20; lane 99.0% / 96.9%, 29 of 30, 18 of 20 | bench with 12 runs, whole runs at commit e880536 |
 
 ## Using the repository
 
