@@ -126,3 +126,6 @@ in 7.4 minutes (445 s, 06:21 to 06:28 UTC), beside the top's whole sign-off
 run, whose two timing audits at SS were then running. The top's early
 check, shift-mode audit included, took about 6 minutes of it. The 20-minute
 aim is met on this machine.
+A CI run in a clean clone of commit 75b9060, which changes only records,
+documents and the tools' notes after e880536, passed in 5.8 minutes
+(346 s) on an otherwise idle machine.

@@ -80,7 +80,7 @@ views.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench with mutants at both levels, the lane through global placement with its checks, equivalence of that netlist with the RTL, the floorplan check, the pin-buffer and cluster-net checks' bad cases, the configuration-link reset test, and the early sign-off check of both levels. It took 7.4 minutes on the current machine (commit e880536) against an aim of 20 (`runs/ci_time.rst`) |
+| `make ci` | the test command: testbench with mutants at both levels, the lane through global placement with its checks, equivalence of that netlist with the RTL, the floorplan check, the pin-buffer and cluster-net checks' bad cases, the configuration-link reset test, and the early sign-off check of both levels. It took 5.8 to 7.4 minutes on the current machine (commits e880536 and 75b9060) against an aim of 20 (`runs/ci_time.rst`) |
 | `make` | synthesis, floorplan, scan, placement and reports of both levels from the committed files |
 | `make own-checks`, `make test-own-checks` | the scan shift simulation, the four-state reset check, the lane pins' buffers, the top's cluster-port nets and the access to the register files' pins (`make check-pin-access`), and the refusal of bad inputs by the first four; the second also runs `make test-link-abort` |
 | `make test-link-abort` | the configuration-link reset test (`tests/link_abort/`). The APB block reads a register of the engine and of one lane while the target's reset port falls around the edge that takes the last byte, over both `apb_clk` periods (10 and 2.5 ns), eight target clock phases, and every observer, reset, request and answer path at zero, half and all of its bound in the constraints (269,568 reads, about 35 s). Every read must end with `apb_pslverr` and zero data or return the whole value. A copy of the RTL whose requester ends a read one cycle after its last byte must be refused |
