@@ -35,7 +35,8 @@ audits and the function checks, and only parasitics and electrical stay
 open, as `tool:` rows at the abutted cluster ports (see below). The top is
 therefore **not signed off**. A clean clone of commit e880536 with an empty
 build folder and HOME rebuilt lane R7 and top R29 byte for byte in
-16 minutes (`runs/route_top_outline.rst`, section Top R29).
+16 minutes, the GDS files equal by layout compare
+(`runs/route_top_outline.rst`, section Top R29).
 
 The layouts since release 1.0 (commit aa0e617, lane R7 and top R16,
 `runs/release.rst`) changed only the top. Top R17 delays the top's
